@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings of the plan and their cover
+.. ===========================================================================
+
+=========================================
+Mandala-BVH node encoder: design review
+=========================================
+
+1. Scope
+========
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+A second read of the plan added four cases (R2-1 to R2-4). Every finding was
+accepted, and the fix stands in the specification. No requirement was eased.
+
+2. Findings
+===========
+
+The table gives each finding with its failing case, severity, fix and the
+bench run or flow step that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 2-triangle leaf (abc, bcd) whose last field overflows leaves bcd in
+       the next block, indexing vertices that only the previous block holds.
+       A 1-triangle leaf cut after its base vertex misses the 12-cycle
+       latency.
+     - high
+     - Placement after the vertex scan. Only whole-triangle prefixes are
+       split off, the rest is scanned again as a complete leaf, and a
+       1-triangle leaf moves whole (specification, section 8.3).
+     - ``leaf_split``, with the bench's leaf decoder reading each piece from
+       its own block
+   * - DR-2
+     - A beat with its address is 554 bits and the staging macros hold 512,
+       so addresses are lost while ``l2_ready`` is low for 300 cycles.
+     - high
+     - A tag of lane, kind and follow-on bit per record, and a 16-entry base
+       store that holds the arbiter while full.
+     - ``l2_backpressure``
+   * - DR-3
+     - Absolute 32-bit bases reach only 2^36 bytes, so a leaf region at
+       64 GB wraps to 0, and absolute links do not fit a node beat.
+     - high
+     - Signed bases relative to the record, 41-bit link targets
+       (specification, sections 3.1 and 6).
+     - ``addresses_links``
+   * - DR-4
+     - With synchronous resets and gate enables that reset to 0, an idle
+       lane's gated flops never see an edge in reset.
+     - high
+     - Every clock gate passes the clock while its domain's reset is
+       asserted.
+     - ``resets`` from a random start state, and an assertion in the clock
+       gate wrapper
+   * - DR-5
+     - A stage built to 560 ps misses A0 by about 45 ps once flop delay and
+       25 ps of unshared clock OCV are counted.
+     - high
+     - Stages pipelined to 475 ps between tiles and 490 ps within a tile.
+     - Placed timing at SS with scan flops, gates, OCV and uncertainty
+       (runs/)
+   * - DR-6
+     - Origin 2^-26 and child minimum 1.0: the FP32 difference rounds to 1.0,
+       and rounding that down still decodes above the true minimum.
+     - medium
+     - Each offset is formed once from the exact aligned difference with 12
+       bits and a sticky bit (specification, section 7.3).
+     - ``enclosure``, and the exact enclosure check on every record of every
+       run
+   * - DR-7
+     - A 128-triangle treelet of unshared 4-triangle leaves needs about 700
+       cycles against 640, hidden by the slot backlog until the 36th
+       treelet.
+     - medium
+     - Split fields counted, leaves read two ahead, and the rate measured
+       over at least 100 treelets from the ninth. The worst case stays a
+       recorded figure.
+     - ``workload`` and ``unshared_rate``
+   * - DR-8
+     - A header of 0 nodes and 0 triangles reuses a slot's stale nodes, and
+       1 node with 10 triangles forces a leaf of 5 or more.
+     - medium
+     - Bounds of 1 to 32 nodes and at most 4(B + 1) triangles, node beats
+       checked in the lane, work started only on a checked treelet.
+     - ``malformed``
+   * - DR-9
+     - A triangle beat whose bits decode as a header ends exactly on the old
+       ``bu_last`` after a core reset, so records go to addresses made of
+       coordinates.
+     - medium
+     - A type code on every beat, and beats dropped after any reset or error
+       until a header.
+     - ``resets``, with a crafted beat at every beat position
+   * - DR-10
+     - The triangle buffer stacked is 210 um against tiles of 125 to 145 um.
+     - medium
+     - Tiles at least 135 um tall, macro columns no taller than the tile,
+       every pin edge facing a channel of logic.
+     - Floorplan script and the floorplan check
+   * - DR-11
+     - 31,000 registers as scan flops take about 17,000 um2, not 13,000.
+     - medium
+     - Outline set from the synthesized area at RTL freeze.
+     - First synthesis with scan flops (runs/)
+   * - DR-12
+     - An A0 closed at 24% SLVT leaves only 3,200 swaps for the whole ECO.
+     - medium
+     - A0 closes at no more than 20% SLVT, and the tree keeps port registers
+       within 33 ps.
+     - SLVT share script and the B0 trial repair (later runs)
+   * - DR-13
+     - The kit's macro views charge 3.9 mW each, and the limits add 2.5 mW.
+     - medium
+     - The power run reads copies of the macro views without internal
+       power.
+     - Sign-off power report (later runs)
+   * - R2-1
+     - A 1-node treelet whose node 0 names itself as an internal child
+       passes every range check, and the collapse opens node 0 forever while
+       writing ever higher addresses.
+     - high
+     - Index 0 is never a child and no node is named twice, checked with a
+       mask of named nodes in the lane (specification, section 3.2).
+     - ``malformed`` (self-loop and double reference)
+   * - R2-2
+     - Reserving 40 leaf blocks for 128 triangles fails when 32 unshared
+       4-triangle leaves split and fill 48 blocks.
+     - medium
+     - The build unit reserves 128(2B + 3) bytes of leaf blocks
+       (specification, section 8.4).
+     - The bench checks the bound on every treelet
+   * - R2-3
+     - After one L2 stall the FIFO empties with a read in flight, the next
+       beat may not bypass, and the pattern repeats at half rate.
+     - medium
+     - When only a read in flight blocks the bypass, the arbiter waits for
+       it to land and then bypasses.
+     - ``l2_backpressure``, rate after a stall
+   * - R2-4
+     - Unshared 4-triangle leaves need 18 fields each, and the triangle
+       writes of the next treelet starve the packer for at least 74 cycles.
+     - medium
+     - The header and base vertex form one 128-bit field, so the worst leaf
+       takes 16 fields.
+     - ``unshared_rate``

@@ -1,0 +1,137 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and handshakes of the encoder
+.. ===========================================================================
+
+=====================================
+Mandala-BVH node encoder: interface
+=====================================
+
+1. Ports
+========
+
+Every port is registered inside the block. The table lists the ports with
+their edge of the outline and their clock.
+
+================ ===== ====== ========== =====================================
+Port             Dir   Width  Clock      Function
+================ ===== ====== ========== =====================================
+core_clk         in    1                 core clock
+reg_clk          in    1                 register port clock
+core_rst_n       in    1      async      core reset, active low
+reg_rst_n        in    1      async      register port reset, active low
+bu_valid         in    1      core_clk   build-unit beat valid
+bu_ready         out   1      core_clk   encoder takes the beat
+bu_last          in    1      core_clk   final beat of a treelet
+bu_data          in    512    core_clk   beat
+l2_valid         out   1      core_clk   L2 write beat valid
+l2_ready         in    1      core_clk   L2 takes the beat
+l2_addr          out   42     core_clk   beat address [47:6]
+l2_data          out   512    core_clk   beat data
+reg_req          in    1      reg_clk    register request
+reg_we           in    1      reg_clk    write when 1, read when 0
+reg_addr         in    10     reg_clk    word address
+reg_wdata        in    32     reg_clk    write data
+reg_ack          out   1      reg_clk    register acknowledge
+reg_rdata        out   32     reg_clk    read data, valid while reg_ack is 1
+scan_en          in    1      shift      scan shift enable
+scan_in          in    16     shift      scan chain inputs
+scan_out         out   16     shift      scan chain outputs
+================ ===== ====== ========== =====================================
+
+The ``bu_`` ports are on the west edge, the ``l2_`` ports on the south edge,
+and the register, clock, reset and scan ports on the north edge west of the
+notch. The edges that face the notch carry no pins.
+
+2. Build-unit input
+===================
+
+A beat moves when ``bu_valid`` and ``bu_ready`` are both 1 at a rising edge
+of ``core_clk``. ``bu_ready`` is a register output and may fall while
+``bu_valid`` is 1. The beat formats, the treelet checks and the errors are
+given in the specification, sections 3 and 9. The build unit may hold
+``bu_valid`` low between any two beats.
+
+3. L2 write output
+==================
+
+A beat moves when ``l2_valid`` and ``l2_ready`` are both 1 at a rising edge
+of ``core_clk``. Once ``l2_valid`` is 1 the beat and its address stay until
+they move. Each record is written once, as two beats in a row, first the
+beat at the record's address and then the one at the address plus 64.
+
+Records of one lane leave in the order in which the lane forms them. Records
+of different lanes interleave by whole record, and their order is free. The
+L2 side must not rely on any order of records. A node record may leave
+before or after the leaf blocks that it points to.
+
+4. Register port
+================
+
+4.1 Handshake
+-------------
+
+The port is a four-phase handshake in the ``reg_clk`` domain.
+
+1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``, and holds them until ``reg_ack`` is 1.
+2. The encoder performs the access in the core domain and raises
+   ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1.
+3. The host lowers ``reg_req``, and the encoder then lowers ``reg_ack``.
+4. A new request may start once ``reg_ack`` is 0.
+
+An access takes between 6 and 12 ``reg_clk`` cycles from ``reg_req`` to
+``reg_ack``. A register read returns the value at one ``core_clk`` edge
+during the access.
+
+4.2 Register map
+----------------
+
+Addresses are word addresses. An address that the table does not name reads
+0 and ignores writes. The columns give the access type and the value after a
+core reset.
+
+======= ================ ====== ========= =============================================
+Addr    Name             Type   Reset     Bits
+======= ================ ====== ========= =============================================
+0x000   LANE_COUNT       RO     LANES     [3:0] number of lanes
+0x001   LANE_ENABLE      RW     all ones  [LANES-1:0] lane may take new treelets
+0x002   BLOCK_FORMAT     RW     0x1       [0] vertex sharing, [2:1] minimum delta
+                                          width code
+0x003   STATUS           RO     0         [LANES-1:0] lane holds a treelet,
+                                          [16] staging FIFO holds data,
+                                          [17] input is dropping beats until
+                                          a header
+0x004   TREELET_COUNT    RC     0         treelets accepted whole
+0x005   NODE_COUNT       RC     0         node records written
+0x006   BLOCK_COUNT      RC     0         leaf blocks written
+0x007   ERROR_COUNT      RC     0         treelets dropped
+0x008   STALL_COUNT      RC     0         cycles with l2_valid 1 and l2_ready 0
+======= ================ ====== ========= =============================================
+
+RC counters are 32 bits, wrap at 2^32, and clear on a write of any value.
+A treelet counts in ``TREELET_COUNT`` when its last beat is accepted and it
+passed the input checks. A node record or leaf block counts when its second
+beat moves on ``l2_``.
+
+5. Shared resources
+===================
+
+The cases below meet on one register, lane or port. Each gives the outcome,
+or states that the order is free.
+
+* A write of ``LANE_ENABLE`` during traffic takes effect at the next header
+  that ``in_dist`` steers. A lane that is disabled while it holds a treelet,
+  or while one streams into it, finishes that treelet and writes all its
+  records. With every lane disabled, ``bu_ready`` falls once the input skid
+  is full, and no beat is lost.
+* A write of ``BLOCK_FORMAT`` during traffic takes effect for the treelets
+  whose header ``in_dist`` accepts after the write. A treelet in flight keeps
+  the format that was current when its header arrived.
+* A write to a counter in the same cycle as an event that the counter counts
+  clears it, and the event is lost.
+* A read of a counter during traffic returns a value between the counts
+  before and after the access.
+* Records from different lanes leave in a free order (section 3).
+* Two requests on the register port cannot overlap, because of the
+  handshake.

@@ -1,0 +1,525 @@
+.. ===========================================================================
+.. spec.rst
+.. Node encoder specification and formats
+.. ===========================================================================
+
+=======================================
+Mandala-BVH node encoder: specification
+=======================================
+
+1. Design
+=========
+
+The node encoder ``bvh_encoder`` turns the build unit's binary treelets into
+the compressed 8-wide BVH that the ray-traversal units read. One encoder sits
+in each graphics processing cluster. It receives a treelet as a stream of
+512-bit beats, steers the whole treelet to one of ``LANES`` encoder lanes,
+collapses each group of binary nodes into an 8-wide node, quantizes the child
+boxes, compresses the leaves and writes 128-byte node records and leaf blocks
+to L2 on a 512-bit write stream.
+
+The block is one flat level on ASAP7 with 22 SRAM macros at ``LANES`` = 4.
+The core clock runs at 1.44 GHz for A0 and 1.5 GHz for B0. The register port
+runs on its own 250 MHz clock.
+
+The following units make up the block.
+
+============== ==================================================================
+Unit           Function
+============== ==================================================================
+in_dist        Input register and skid, header check, lane selection, bus
+bus_stage      One register stage of the distribution bus
+enc_lane       One encoder lane
+lane_ingress   Beat decode and checks, surface-area keys, buffer writes
+box_area       Surface-area key of one child box
+treelet_buf    Binary nodes, 64 x 512 bits in two slots of 32 nodes
+tri_buf        Triangles, 256 x 320 bits in two slots of 128 triangles
+collapse       Binary to 8-wide collapse, breadth-first numbering, leaf queue
+box_quant      Node origin, scale exponents and child offsets
+leaf_comp      Triangle reads, vertex scan, leaf placement, field forming
+leaf_pack      Field append into 1,024-bit leaf blocks
+lane_egress    Node record assembly and record beats to the arbiter
+out_arb        Round-robin arbiter, staging FIFO, L2 output registers
+stage_fifo     256 x 512-bit staging FIFO with record tags
+reg_if         Register port handshake in the register clock domain
+csr            Registers and counters in the core clock domain
+============== ==================================================================
+
+Wrappers hold every SRAM (``sram_64x256``, ``sram_256x128``,
+``sram_256x64``, ``sram_256x256``), every clock gate (``clock_gate``), every
+synchronizer (``sync_2ff``) and every reset synchronizer (``rst_sync``).
+
+2. Sizing
+=========
+
+The number of lanes is the package parameter ``LANES`` (2 to 5). Each lane
+holds five SRAMs, and the staging FIFO holds two more.
+
+======= ======== =============================
+LANES   SRAMs    Planned cells
+======= ======== =============================
+2       12       about 46,000
+4       22       about 80,000
+5       27       about 97,000
+======= ======== =============================
+
+The value that gives the cell count nearest 80,000 at the first synthesis
+stands from then on. The figures of that synthesis are in section 13.
+
+3. Beat formats
+===============
+
+3.1 Treelet stream
+------------------
+
+A treelet arrives as one header beat, then its B binary-node beats, then its T
+triangle beats. ``bu_last`` is high on the final beat and on no other. Bits
+[511:510] of every beat hold its type code.
+
+========= ==========
+Code      Beat
+========= ==========
+2'b00     reserved
+2'b01     header
+2'b10     binary node
+2'b11     triangle
+========= ==========
+
+Bits that the tables below do not name are ignored. All addresses in beats
+are byte addresses [47:7] of 128-byte aligned records.
+
+The header beat carries the counts and the two base addresses.
+
+============= ===================================================
+Bits          Field
+============= ===================================================
+[5:0]         B, the number of binary nodes (1 to 32)
+[15:8]        T, the number of triangles (0 to 128)
+[104:64]      node record base address [47:7]
+[168:128]     leaf block base address [47:7]
+============= ===================================================
+
+Binary node i is the (i+1)-th node beat of the treelet. Node 0 is the root.
+
+============= ===================================================
+Bits          Field
+============= ===================================================
+[191:0]       child 0 box
+[383:192]     child 1 box
+[426:384]     child 0 reference
+[469:427]     child 1 reference
+============= ===================================================
+
+A box is six FP32 values: minimum x, y, z at [31:0], [63:32], [95:64] and
+maximum x, y, z at [127:96], [159:128], [191:160] of the box field.
+
+A child reference is 43 bits. Bits [1:0] give its kind and bits [42:2] its
+payload.
+
+======== ========== ==========================================================
+Kind     Child      Payload
+======== ========== ==========================================================
+2'b00    internal   [4:0] node index within the treelet
+2'b01    leaf       [6:0] first triangle, [9:7] triangle count (1 to 4)
+2'b10    link       [40:0] record address [47:7] of another treelet's root
+2'b11    invalid    none
+======== ========== ==========================================================
+
+A triangle beat carries three vertices and a primitive ID. Triangle j is the
+(j+1)-th triangle beat of the treelet.
+
+============= ===================================================
+Bits          Field
+============= ===================================================
+[95:0]        vertex 0 (x at [31:0], y at [63:32], z at [95:64])
+[191:96]      vertex 1
+[287:192]     vertex 2
+[319:288]     primitive ID
+============= ===================================================
+
+3.2 Treelet checks
+------------------
+
+A treelet is well formed when all of the following hold. Otherwise it is
+dropped (section 9).
+
+* 1 <= B <= 32, T <= 128 and T <= 4(B + 1).
+* The beats arrive as one header, B node beats and T triangle beats, in that
+  order, and ``bu_last`` marks exactly the final beat.
+* No child reference has the invalid kind.
+* An internal child names a node index in 1 to B - 1. Index 0, the root, is
+  never a child, and no node is named by more than one reference in the
+  treelet.
+* A leaf child has a count of 1 to 4, and first + count <= T.
+* Every box coordinate of a node beat has an exponent field of 252 or less,
+  so its magnitude is below 2^126 and it is finite.
+
+Within those checks every child minimum must be at most its maximum. The
+encoder does not test this, and a box that breaks it is outside the input
+range, with its offsets unspecified.
+
+4. Lane selection and throughput
+================================
+
+``in_dist`` steers each treelet as a whole to an enabled lane that has a free
+treelet slot, taking lanes in round-robin order from the one after the lane
+chosen last. A lane holds two treelet slots. One slot is written by the
+incoming treelet while the lane encodes the other. A slot is free from the
+moment its treelet's last record has left the lane.
+
+A lane accepts a whole treelet at one beat per cycle, so the distribution bus
+needs no back-pressure. ``in_dist`` holds ``bu_ready`` low only when no
+enabled lane has a free slot for the next header.
+
+Each lane must take at least one input beat every four cycles on the
+reference workload (section 12), so four lanes sustain one beat per cycle.
+The lane-rate arithmetic is given in section 11.
+
+5. Collapse
+===========
+
+``collapse`` builds the 8-wide nodes of a treelet from its binary nodes in
+breadth-first order. It keeps a queue of binary node indices, each of which
+becomes one 8-wide node. The queue starts with node 0.
+
+For each queued binary node n, in queue order:
+
+1. The candidate list starts as [child 0 of n, child 1 of n].
+2. While the list holds fewer than eight candidates and at least one of them
+   is internal, the internal candidate with the largest surface-area key is
+   opened. Ties go to the lowest list position. Opening candidate i (binary
+   node m) puts child 0 of m in position i and appends child 1 of m at the
+   end of the list.
+3. The final list gives the 8-wide node's children in slot order 0 to 7.
+   Unused slots are empty.
+4. Each internal candidate, in slot order, is appended to the queue. Its
+   8-wide node index is its position in the queue.
+5. Each leaf or link candidate, in slot order, is appended to the leaf
+   stream of the treelet.
+
+A child's box is the box that its parent binary node's beat carries for it.
+The treelet's 8-wide node k is written at node record base + 128k.
+
+5.1 Surface-area key
+--------------------
+
+``box_area`` computes a 16-bit key for each child box as the node beat
+arrives. The key follows the box's half surface area
+dx dy + dy dz + dz dx in a reduced precision that is defined exactly here,
+so that the reference model gives the same key.
+
+For an FP32 value f with sign s, exponent field e and fraction m, let the
+significand be g = {1, m} (24 bits) and the exponent be E = e when e > 0, and
+g = {0, m} and E = 1 when e = 0.
+
+Extent of one axis (lo = minimum, hi = maximum):
+
+1. Let X = max(E_lo, E_hi). Shift each significand right by X - E of its
+   own operand, dropping the bits shifted out (a shift of 25 or more gives
+   0). Negate the result of an operand whose sign is 1.
+2. d = aligned hi - aligned lo, as a signed integer. If d <= 0 the extent is
+   zero.
+3. Otherwise let p be the position of the leading one of d. The extent's
+   mantissa is the eight bits of d from p down (filled with zeros below bit
+   0), a value of 128 to 255, and its exponent is x = X + p.
+
+Key:
+
+1. For each pair of axes (x, y), (y, z) and (z, x) with both extents
+   non-zero, the product term is P = m_a m_b (16 bits) with exponent
+   Q = x_a + x_b. A pair with a zero extent gives no term.
+2. With no term, the key is 0. Otherwise let Q_max be the largest Q. Each
+   term is shifted right by Q_max - Q, dropping the bits shifted out, and
+   the three are added into S.
+3. With q the position of the leading one of S, the key is
+   {(Q_max + q)[9:0], the six bits of S below its leading one}, filled with
+   zeros below bit 0.
+
+Keys compare as unsigned integers.
+
+6. Node record
+==============
+
+A node record is 128 bytes, sent as two beats. Byte 0 is bits [7:0] of the
+first beat, which goes to the record's address. The second beat goes to the
+address plus 64.
+
+========== ======= =============================================================
+Bytes      Size    Field
+========== ======= =============================================================
+0 to 11    12      Node origin x, y, z, FP32
+12 to 14   3       Scale exponents S_x, S_y, S_z, 8 bits each
+15         1       Valid-child mask, bit i for slot i
+16 to 19   4       Child node base, signed, in 128-byte units from this record
+20 to 23   4       Leaf base, signed, in 16-byte units from this record
+24 to 31   8       Per-child meta, one byte per slot
+32 to 127  96      Six 16-bit offsets per child, 12 bytes per slot
+========== ======= =============================================================
+
+The child node base is the 8-wide index of the node's first internal child
+minus the node's own index, or 0 when the node has no internal child. The
+node's internal children follow each other in slot order from there.
+
+The leaf base points to the first leaf piece of the node's first leaf or link
+child, as (leaf block base + 16 pos - record address) / 16, where pos is the
+child's position in the leaf stream (section 7.4). Both bases are taken
+modulo 2^32. The leaf base is 0 when the node has no leaf or link child.
+
+The meta byte of a slot is 0xFF for an internal child, 0x00 for an empty
+slot, and for a leaf or link child its position in the leaf stream minus the
+position of the node's first leaf or link child, in 16-byte units. The leaf
+layout rules of section 7 keep this below 255.
+
+The offsets of slot i start at byte 32 + 12i, in the order minimum x, y, z
+and maximum x, y, z. An empty slot's offsets are zero.
+
+7. Box quantization
+===================
+
+``box_quant`` stores each child box relative to the node's origin in a
+scale chosen per axis. All the arithmetic below is exact.
+
+7.1 Origin and scale
+--------------------
+
+For each axis the union box [lo, hi] is the smallest child minimum and the
+largest child maximum over the valid slots, compared by value. Of equal
+values (such as -0.0 and +0.0) the one in the lower slot is taken. The node
+origin is lo, stored as its FP32 bits.
+
+The scale exponent is S = min(255, max(E'_lo, E'_hi) + 2), where E' is the
+FP32 exponent field with 0 read as 1. The scale is 2^(S - 127). Because
+|hi - lo| < 2^(S - 127), every child bound lies within one scale of the
+origin.
+
+7.2 Unsigned 16-bit float
+-------------------------
+
+An offset is {e[4:0], f[10:0]}. With M = f when e = 0 and M = 2048 + f
+otherwise, its value is
+
+    v = M x 2^(max(e, 1) - 42)
+
+in units of the scale. The largest value is 4095 x 2^-11, just below 2. The
+decoded bound is origin + v x 2^(S - 127).
+
+7.3 Rounding
+------------
+
+The minimum offset of a child is the largest v with origin + v x 2^(S - 127)
+<= child minimum. The maximum offset is the smallest v with origin +
+v x 2^(S - 127) >= child maximum. The stored box therefore always encloses
+the true one.
+
+In hardware each offset is formed in one step from the exact aligned
+difference c - origin. It is kept to 12 significant bits and a sticky bit,
+then rounded once, toward minus infinity for minimums and toward plus
+infinity for maximums. A maximum that rounds to M = 4096 becomes M = 2048
+with e + 1. No FP32 difference is formed on the way, because its rounding can
+place a bound on the wrong side (design review finding DR-6).
+
+8. Leaf blocks
+==============
+
+8.1 Fields
+----------
+
+A leaf block is 1,024 bits of fields packed from bit 0. Bit k of the block is
+bit k mod 8 of byte k / 8, and the first beat holds bits [511:0]. Each leaf
+piece starts on a 128-bit (16-byte) boundary, called a slot. Bits between a
+piece's last field and the next slot, and after the last piece of a block,
+are zero.
+
+A triangle leaf piece holds a header field, V - 1 vertex delta fields and T
+triangle fields, in that order and without gaps, where T is its number of
+triangles and V its number of distinct vertices.
+
+The header field is 128 bits and holds the base vertex.
+
+=========== ========================================================
+Bits        Field
+=========== ========================================================
+[0]         link, 0 for a triangle leaf
+[2:1]       T - 1
+[6:3]       V - 1
+[8:7]       width code of the x deltas
+[10:9]      width code of the y deltas
+[12:11]     width code of the z deltas
+[13]        continued, 1 when the rest of the leaf follows at slot 0
+            of the next block
+[31:14]     zero
+[127:32]    base vertex x, y, z, FP32
+=========== ========================================================
+
+Width codes 0, 1, 2 and 3 mean 0, 8, 16 and 32 bits. The width of an axis is
+the smallest that holds every delta of that axis in the piece, and at least
+the minimum width code in ``BLOCK_FORMAT``.
+
+A vertex delta field holds, for vertex 1 to V - 1 in order, the x, y and z
+deltas at their widths, x from the field's first bit. A delta is the
+difference of the vertex's and the base vertex's FP32 bit patterns, taken as
+32-bit integers modulo 2^32. A width w holds the delta when the w-bit value,
+sign-extended, equals it. With width 32 every delta fits.
+
+A triangle field is 48 bits.
+
+=========== ========================================================
+Bits        Field
+=========== ========================================================
+[3:0]       index of vertex 0 in the piece's vertex list
+[7:4]       index of vertex 1
+[11:8]      index of vertex 2
+[43:12]     primitive ID
+[47:44]     zero
+=========== ========================================================
+
+A link field is 128 bits: bit 0 is 1, bits [72:32] hold the target record
+address [47:7], and the other bits are zero.
+
+8.2 Vertex scan
+---------------
+
+The vertex list of a piece takes the vertices in the order triangle 0 vertex
+0, 1, 2, then triangle 1, and so on. A vertex whose 96 bits equal an earlier
+one in the list reuses its index. The first vertex is the base vertex. With
+``BLOCK_FORMAT`` bit 0 clear, no vertex is shared, so V = 3T.
+
+The length of a piece of k triangles is L = 128 + (V - 1) W + 48k bits,
+where W is the sum of its three widths. It takes ceil(L / 128) slots. A
+one-triangle piece is at most 368 bits, three slots, and a two-triangle
+piece at most 704 bits, six slots.
+
+8.3 Placement and split
+-----------------------
+
+Leaf and link entries are laid out in leaf-stream order into the treelet's
+leaf blocks, starting at slot 0 of block 0. The current place is a block
+number b and a slot s (0 to 7). An entry is placed as follows, after its
+vertex scan and before any of its fields is formed (DR-1).
+
+1. A link entry takes one slot. With s = 8 it goes to slot 0 of the next
+   block.
+2. A triangle entry of T triangles that fits in the 8 - s free slots is
+   placed whole.
+3. Otherwise let k be the largest count in 1 to T - 1 whose prefix fits in
+   the free slots. A prefix of k triangles keeps the entry's base vertex and
+   widths, holds the first V_k vertices of the list and sets the continued
+   bit. If such a k exists, the prefix is placed, the block is closed, and
+   the remaining T - k triangles are scanned again as a complete entry of
+   their own, which is placed from slot 0 of the next block.
+4. If no prefix fits, the block is closed and the whole entry is placed from
+   slot 0 of the next block. A one-triangle entry is therefore never split.
+
+From slot 0 a two-triangle prefix always fits, so an entry is cut at most
+twice and spans at most three blocks. A block is written once its eighth
+slot is used, once a piece needs the next block, or when the treelet's leaf
+stream ends with s > 0. Leaf block b is written at leaf block base + 128b.
+
+8.4 Positions and bounds
+------------------------
+
+The position of an entry is 8b + s of its first piece. Positions feed the
+node record's leaf base and meta bytes. An entry advances the position by at
+most 22 slots, so the eighth leaf child of a node lies at most 154 slots after
+the first.
+
+A treelet of B binary nodes has exactly B + 1 leaf and link entries, writes at
+most B node records, and writes at most 2B + 3 leaf blocks. The build unit
+must reserve 128(2B + 3) bytes from the leaf block base.
+
+9. Errors
+=========
+
+A treelet that breaks a check of section 3.2 is dropped. It writes nothing to
+L2, frees its slot, and adds one to ``ERROR_COUNT``. ``in_dist`` checks the
+header counts, the beat order and ``bu_last``. The lane checks the node beats.
+A lane starts work on a treelet only when all its beats are written and
+checked.
+
+After a reset, and after a treelet that breaks the beat order or ``bu_last``,
+``in_dist`` drops beats until one with the header code arrives (DR-9). A beat
+with the reserved code inside a treelet breaks the beat order.
+
+10. Resets and clocks
+=====================
+
+10.1 Clocks
+-----------
+
+============ =================== ============ ===================================
+Clock        func                shift        Domain
+============ =================== ============ ===================================
+core_clk     694.4 ps (A0)       10 ns        everything but the register port
+reg_clk      4 ns                10 ns        ``reg_if``
+============ =================== ============ ===================================
+
+The two clocks are asynchronous. The only crossing is the register bridge,
+whose request and acknowledge each pass a two-flop synchronizer. The request
+fields are held stable while the request is high.
+
+10.2 Resets
+-----------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
+Each passes its own two-flop ``rst_sync`` and then reaches the flops as a
+synchronous reset through a registered distribution tree of two stages. So
+the reset takes effect at the flops four clock cycles after the pin falls and
+ends four cycles after it rises. Every ``clock_gate`` passes the clock while
+its domain's distributed reset is asserted (DR-4).
+
+========== ============================================= =====================
+Reset      Minimum low time                              Clears
+========== ============================================= =====================
+core_rst_n 16 core_clk cycles                            lanes, in_dist,
+                                                         out_arb, csr and the
+                                                         core side of the bridge
+reg_rst_n  8 reg_clk cycles and 16 core_clk cycles        ``reg_if``
+========== ============================================= =====================
+
+The core minimum covers the synchronizer and tree (four cycles), the lane
+pipelines and eight cycles of margin. The register minimum covers its own
+four cycles, and the bridge handshake, whose core side needs up to six
+core_clk cycles to see the request fall and lower its acknowledge.
+
+While ``core_rst_n`` is in effect ``bu_ready`` and ``l2_valid`` are low. A
+core reset alone drops every treelet in flight, including the rest of one
+still streaming in, clears the registers to their reset values and lets a
+pending register access complete after it ends. A register reset alone
+lowers the bridge's request and holds ``reg_ack`` low. The core side then
+lowers its acknowledge, and no write takes effect twice. An access may start
+in the first ``reg_clk`` cycle after the register reset ends, and a treelet
+may start in the first cycle after the core reset ends.
+
+11. Lane rate
+=============
+
+A treelet of B binary nodes with leaves of 1 to 4 triangles brings between
+2B + 2 and 5B + 5 beats. ``collapse`` opens at most B nodes at six cycles
+each, at most three cycles per beat. A leaf of T triangles and V distinct
+vertices needs 1 + (V - 1) + T fields, at most 4T for V = 3T, while it brings
+T + 1 beats with its node beat. The worst split, a 12-vertex leaf cut 2 + 2,
+needs 16 fields for five beats, 3.2 cycles per beat. Reading two leaves ahead
+covers the cycles in which the next treelet's triangle writes hold the
+``tri_buf`` port.
+
+12. Reference workload
+======================
+
+The throughput figure is measured on a stream of at least 100 treelets of the
+following mix, from the ninth treelet's header to the last accepted beat,
+with ``bu_valid`` and ``l2_ready`` held high.
+
+* B is uniform in 8 to 32.
+* Each external child is a link with probability 1/8, else a leaf of 1 to 4
+  triangles, uniform.
+* The triangles of a leaf form a strip, each sharing two vertices with the
+  one before, so a leaf of T triangles has T + 2 distinct vertices.
+* Coordinates are in [-64, 64] with boxes that enclose their triangles.
+
+The bench prints ``FIGURE input_beats_per_cycle`` and ``FIGURE lanes``. Each
+lane must take at least 0.245 beats per cycle.
+
+13. Synthesis figures
+=====================
+
+To be filled from the first synthesis.
