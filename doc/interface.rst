@@ -80,8 +80,8 @@ The port is a four-phase handshake in the ``reg_clk`` domain.
 3. The host lowers ``reg_req``, and the encoder then lowers ``reg_ack``.
 4. A new request may start once ``reg_ack`` is 0.
 
-An access takes between 6 and 12 ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``. A register read returns the value at one ``core_clk`` edge
+``reg_ack`` rises between the 5th and the 12th rising edge of ``reg_clk``
+after the first edge that samples ``reg_req`` high. A register read returns the value at one ``core_clk`` edge
 during the access.
 
 4.2 Register map

@@ -353,7 +353,10 @@ Bits        Field
 
 Width codes 0, 1, 2 and 3 mean 0, 8, 16 and 32 bits. The width of an axis is
 the smallest that holds every delta of that axis in the piece, and at least
-the minimum width code in ``BLOCK_FORMAT``.
+the minimum width code in ``BLOCK_FORMAT``. Code 0 holds only a zero delta,
+and a piece with V = 1 carries the minimum width code. With width 0 on every
+axis a delta field is 0 bits long, and it still takes its place in the field
+sequence.
 
 A vertex delta field holds, for vertex 1 to V - 1 in order, the x, y and z
 deltas at their widths, x from the field's first bit. A delta is the
@@ -410,8 +413,14 @@ vertex scan and before any of its fields is formed (DR-1).
 4. If no prefix fits, the block is closed and the whole entry is placed from
    slot 0 of the next block. A one-triangle entry is therefore never split.
 
-From slot 0 a two-triangle prefix always fits, so an entry is cut at most
-twice and spans at most three blocks. A block is written once its eighth
+A piece that goes to slot 0 of the next block is placed again there by the
+same rules and may be split there. From slot 0 a two-triangle prefix always
+fits, so an entry is cut at most twice and spans at most three blocks.
+
+The overflow compare against the block size is made once per piece, at
+placement. The field loop of ``leaf_pack`` then only adds each field's length
+to the running bit offset, which never passes 1,024 bits. An entry's position
+is reported when it is placed, before its fields reach the block. A block is written once its eighth
 slot is used, once a piece needs the next block, or when the treelet's leaf
 stream ends with s > 0. Leaf block b is written at leaf block base + 128b.
 
@@ -423,9 +432,13 @@ node record's leaf base and meta bytes. An entry advances the position by at
 most 22 slots, so the eighth leaf child of a node lies at most 154 slots after
 the first.
 
-A treelet of B binary nodes has exactly B + 1 leaf and link entries, writes at
+A treelet of B binary nodes has at most B + 1 leaf and link entries, writes at
 most B node records, and writes at most 2B + 3 leaf blocks. The build unit
 must reserve 128(2B + 3) bytes from the leaf block base.
+
+Only nodes reached from node 0 are encoded. A node that no reached node names,
+and its leaves, are ignored without an error. A triangle may belong to no
+leaf or to several, and each leaf is encoded from its own range.
 
 9. Errors
 =========
@@ -439,6 +452,15 @@ checked.
 After a reset, and after a treelet that breaks the beat order or ``bu_last``,
 ``in_dist`` drops beats until one with the header code arrives (DR-9). A beat
 with the reserved code inside a treelet breaks the beat order.
+
+The input side counts errors as follows.
+
+* A beat other than a header where a header is expected counts one error
+  and starts the hunt. Further beats dropped during the hunt count nothing.
+* A header inside a treelet ends the broken treelet with one error, and that
+  header starts a new treelet.
+* A header that fails the count checks, or that carries ``bu_last``, counts
+  one error, is never sent to a lane, and starts the hunt.
 
 10. Resets and clocks
 =====================
