@@ -1,0 +1,21 @@
+# ============================================================================
+# tools.mk
+# Commands that run each step of the flow
+# ============================================================================
+
+TOOLS_MK := 1
+TOOL_THREADS ?= 8
+
+# Synthesis reads its design, constraints and output folder from the
+# environment that the flow sets.
+SYNTH       = gatesyn tools/synth.tcl
+
+# Floorplan, placement, clock tree, routing and ECO scripts
+PNR         = laypnr -threads $(TOOL_THREADS) -no_splash -exit
+
+# Pictures and checks of a DEF in the open tools
+LAYOUT_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Simulation, and equivalence of a netlist to the RTL
+SIM         = poppy sim
+EQUIV       = eqcheck --config
