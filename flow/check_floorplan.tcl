@@ -1,0 +1,333 @@
+# ============================================================================
+# check_floorplan.tcl
+# Holds a layout to the floorplan and scan targets
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/tiles.tcl
+source $flow_dir/scan.tcl
+source $::env(OUTLINE_FILE)
+set stage $::env(CHECK_STAGE)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_[string trimright $flavour VT]_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set failures 0
+
+# Prints one verdict line and counts the failures.
+proc verdict {name faults detail} {
+    if {[llength $faults]} {
+        puts "FAIL $name: [llength $faults] faults, first [lrange $faults 0 2]"
+        incr ::failures
+    } else {
+        puts "PASS $name: $detail"
+    }
+}
+
+proc um {value} { ord::dbu_to_microns $value }
+proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
+proc overlaps {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 < $bx2 - 0.001 && $bx1 < $ax2 - 0.001 && $ay1 < $by2 - 0.001 && $by1 < $ay2 - 0.001}
+}
+proc inside {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 >= $bx1 - 0.001 && $ay1 >= $by1 - 0.001 && $ax2 <= $bx2 + 0.001 && $ay2 <= $by2 + 0.001}
+}
+
+set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y]
+set notch [list $notch_x $notch_y $outline_width $outline_height]
+set notch_wires [list $notch_x [expr {$notch_y + $notch_margin}] $outline_width $outline_height]
+set l_area [expr {$outline_width * $outline_height - ($outline_width - $notch_x) * ($outline_height - $notch_y)}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set die [box_um [$block getDieArea]]
+set faults {}
+if {abs([lindex $die 2] - $outline_width) > 0.001 || abs([lindex $die 3] - $outline_height) > 0.001} {
+    lappend faults "die $die against the outline $outline_width x $outline_height"
+}
+verdict outline $faults [format "%.1f x %.1f um, L of %.0f um2" $outline_width $outline_height $l_area]
+
+# ----------------------------------------------------------------------------
+# Utilization over the L
+# ----------------------------------------------------------------------------
+set logic_area 0.0
+set physical_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        set physical_area [expr {$physical_area + $area}]
+    } else {
+        set logic_area [expr {$logic_area + $area}]
+    }
+}
+set start [expr {($logic_area + $macro_area) / $l_area}]
+set full [expr {($logic_area + $physical_area + $macro_area) / $l_area}]
+set faults {}
+if {$stage eq "floorplan" && abs($start - $utilization) > $utilization_tolerance} {
+    lappend faults [format "starting utilization %.1f%% against %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+}
+if {$stage ne "floorplan" && $full > $utilization_ceiling} {
+    lappend faults [format "utilization %.1f%% over the ceiling of %.1f%%" [expr {100 * $full}] [expr {100 * $utilization_ceiling}]]
+}
+verdict utilization $faults [format "cells and macros %.1f%%, with taps %.1f%% of the L" [expr {100 * $start}] [expr {100 * $full}]]
+
+# ----------------------------------------------------------------------------
+# Notch keep-out
+# ----------------------------------------------------------------------------
+set faults {}
+foreach row [$block getRows] {
+    if {[overlaps [box_um [$row getBBox]] $notch]} { lappend faults [$row getName] }
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    if {[overlaps [box_um [$inst getBBox]] $notch]} { lappend faults [$inst getName] }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {[overlaps [box_um $shape] $notch_wires]} { lappend faults "[$net getName] at [box_um $shape]" }
+        }
+    }
+}
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [inside $notch [box_um [$blockage getBBox]]]} { set placement_blocked 1 }
+}
+if {!$placement_blocked} { lappend faults "no placement blockage over the notch" }
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[inside $notch_wires [box_um $box]]} { lappend blocked_layers [[$box getTechLayer] getName] }
+}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked_layers} {
+        lappend faults "no obstruction over the notch on [$layer getName]"
+    }
+}
+verdict notch $faults "no rows, cells or grid, blocked on [llength $blocked_layers] layers"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# The build-unit pins sit on the west edge within half a tile of the row
+# boundary, the L2 pins on the south edge under the output tile, and the
+# register, clock, reset and scan pins on the north edge west of the notch.
+lassign [dict get $tiles out] out_x1 out_y1 out_x2 out_y2
+set west_window [list [expr {$notch_y / 2}] [expr {($notch_y + $outline_height) / 2}]]
+set faults {}
+set layer_faults {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            incr counted
+            lassign [box_um $box] x1 y1 x2 y2
+            set layer [[$box getTechLayer] getName]
+            if {![regexp {^M(\d)$} $layer -> level] || $level < $pin_layer_lowest || $level > $pin_layer_highest} {
+                lappend layer_faults "$name on $layer"
+            }
+            if {[string match bu_* $name]} {
+                set good [expr {$x1 <= 0.001 && $y1 >= [lindex $west_window 0] && $y2 <= [lindex $west_window 1]}]
+            } elseif {[string match l2_* $name]} {
+                set good [expr {$y1 <= 0.001 && $x1 >= $out_x1 && $x2 <= $out_x2}]
+            } else {
+                set good [expr {$y2 >= $outline_height - 0.001 && $x2 <= $notch_x}]
+            }
+            if {!$good} { lappend faults "$name at [list $x1 $y1 $x2 $y2]" }
+        }
+    }
+}
+verdict pin_sides $faults "$counted pins on their edges, none on a notch edge"
+verdict pin_layers $layer_faults "signal pins on M$pin_layer_lowest to M$pin_layer_highest"
+
+set faults {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ne $supply_pin_layer} { lappend faults "[$bterm getName] on $layer" }
+        }
+    }
+}
+verdict supply_pins $faults "supply pins on $supply_pin_layer"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Each macro stands in R0 or MY inside its own tile, and the strip in front of
+# its pin edge is free of other macros, the notch and the die edge.
+proc macro_tile {name} {
+    if {[regexp {gen_lane\\?\[(\d+)\\?\]} $name -> lane]} { return lane$lane }
+    return out
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set faults {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [box_um [$inst getBBox]]
+    lassign $box x1 y1 x2 y2
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} { lappend faults "$name in $orient" }
+    if {![inside $box [dict get $tiles [macro_tile $name]]]} { lappend faults "$name outside tile [macro_tile $name]" }
+
+    set pin_x 0.0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_x [expr {$pin_x + [um [[$iterm getBBox] xMin]]}]
+        incr pins
+    }
+    set pin_x [expr {$pin_x / $pins}]
+    if {abs($pin_x - $x1) < abs($pin_x - $x2)} {
+        set front [list [expr {$x1 - $channel_min}] $y1 $x1 $y2]
+    } else {
+        set front [list $x2 $y1 [expr {$x2 + $channel_min}] $y2]
+    }
+    if {[lindex $front 0] < 0 || [lindex $front 2] > $outline_width} { lappend faults "$name faces the die edge" }
+    if {[overlaps $front $notch]} { lappend faults "$name faces the notch" }
+    foreach other $macros {
+        if {$other ne $inst && [overlaps $front [box_um [$other getBBox]]]} {
+            lappend faults "$name faces [$other getName]"
+        }
+    }
+}
+verdict macros $faults "[llength $macros] macros in R0 or MY, in their tiles, pin edges facing $channel_min um of logic"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set faults {}
+lassign [split $signal_layers -] lowest highest
+if {$lowest ne "M$pin_layer_lowest" || $highest ne "M$routing_layer_highest"} {
+    lappend faults "signal layers $signal_layers"
+}
+# Signal wiring is read from the DEF itself, net section only.
+set def [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+    if {[string match "NETS *" $line]} { set in_nets 1; continue }
+    if {[string match "END NETS*" $line]} break
+    if {!$in_nets} continue
+    foreach {match level} [regexp -all -inline {(?:ROUTED|NEW) M(\d)} $line] {
+        if {$level > $routing_layer_highest} { lappend faults "wire on M$level: [string trim $line]" }
+    }
+}
+close $def
+verdict routing_layers $faults "signals on $signal_layers"
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+if {$stage ne "floorplan"} {
+    set faults {}
+    set plain {}
+    set open_inputs {}
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} { lappend faults [$inst getName] }
+        set master [[$inst getMaster] getName]
+        if {[string match DFF* $master]} { lappend plain [$inst getName] }
+        if {[string match SDF* $master]} {
+            incr scan_flops
+            foreach pin {SI SE} {
+                if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend open_inputs "[$inst getName]/$pin" }
+            }
+        }
+    }
+    verdict placed $faults "every instance placed"
+    verdict scan_flops [concat $plain $open_inputs] "$scan_flops scan flops with SI and SE connected, no plain flop"
+
+    # Scan chains, traced from each scan input through buffers to its output
+    # The next link of a chain: the scan flop or scan output that a net
+    # reaches through buffers and inverters.
+    proc next_link {net port} {
+        set front [list $net]
+        while {[llength $front]} {
+            set following {}
+            foreach net $front {
+                if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} { return port }
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    set pin [[$iterm getMTerm] getName]
+                    if {[string match SDF* $master] && $pin eq "SI"} { return $inst }
+                    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} { lappend following [[$inst findITerm Y] getNet] }
+                }
+            }
+            set front [lsearch -all -inline -not -exact $following NULL]
+        }
+        return ""
+    }
+
+    set faults {}
+    set lengths {}
+    set seen 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set port "scan_out\[$chain\]"
+        set link [next_link [[$block findBTerm "scan_in\[$chain\]"] getNet] $port]
+        set flops {}
+        while {$link ni {port ""} && [llength $flops] <= $scan_flops} {
+            lappend flops $link
+            set link [next_link [[$link findITerm QN] getNet] $port]
+        }
+        if {$link ne "port"} { lappend faults "chain $chain does not reach $port"; continue }
+        if {[llength [lsort -unique [lmap flop $flops { clock_source $flop }]]] != 1} { lappend faults "chain $chain changes clock" }
+        if {[string match *stage_0* [[lindex $flops end] getName]]} { lappend faults "chain $chain ends on a synchronizer" }
+        lappend lengths [llength $flops]
+        incr seen [llength $flops]
+    }
+    if {$seen != $scan_flops} { lappend faults "$seen of $scan_flops scan flops in chains" }
+    set core_lengths [lrange $lengths 0 end-1]
+    if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] > 1.05 * [tcl::mathfunc::min {*}$core_lengths]} {
+        lappend faults "core chains from [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
+    }
+    verdict scan_chains $faults "[llength $lengths] chains of $lengths flops"
+
+    # Tile share of each lane's cells, for the record
+    foreach lane {0 1 2 3} {
+        set tile [dict get $tiles lane$lane]
+        set total 0
+        set home 0
+        foreach inst [$block getInsts] {
+            if {![regexp "^gen_lane\\\\?\\\[$lane\\\\?\\\]" [$inst getName]]} continue
+            incr total
+            lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+            if {[inside [list $x1 $y1 $x1 $y1] $tile]} { incr home }
+        }
+        if {$total} { puts [format "NOTE lane%d: %.1f%% of %d cells in its tile" $lane [expr {100.0 * $home / $total}] $total] }
+    }
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,141 @@
+# ============================================================================
+# flow.mk
+# Make targets from RTL to the placed layout
+# ============================================================================
+
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+DESIGN       := bvh_encoder
+DESIGN_JSON  ?= design.json
+BUILD_DIR    ?= build/$(DESIGN)
+SDC_FUNC     := constraints/func.sdc
+SDC_SHIFT    := constraints/shift.sdc
+MACROS       := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_256x256
+
+SYNTH_DIR    := $(BUILD_DIR)/synth
+FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
+PLACE_DIR    := $(BUILD_DIR)/place
+
+# ----------------------------------------------------------------------------
+# Sources from the design description
+# ----------------------------------------------------------------------------
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; \
+    value = [f"{k}={v}" for k, v in value.items()] if isinstance(value, dict) else value; print(" ".join(value))')
+
+RTL_FILES    ?= $(call design_field,files)
+RTL_INCLUDES ?= $(call design_field,inc)
+RTL_DEFINES  ?= $(call design_field,defines)
+RTL_HEADERS  := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh $(folder)/*.vh))
+
+# ----------------------------------------------------------------------------
+# Content digests
+# ----------------------------------------------------------------------------
+# A stage depends on the digest of its inputs, which is rewritten only when
+# their content or the stage's command changes. Dates alone redo nothing.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Runs a stage with its own log, and shows the end of the log on a failure.
+define run_stage
+	@echo "$(1): $(2)"
+	@/usr/bin/time -f "$(1) wall_s %e peak_kb %M" -o $(2).time $(3) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@cat $(2).time
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_VT ?= LVT RVT
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call digest,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) tools/synth.tcl,$(SYNTH) $(SYNTH_VT) $(RTL_INCLUDES) $(RTL_DEFINES))
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
+	$(call run_stage,synth,$(SYNTH_DIR)/synth.log, \
+	    env DESIGN_TOP=$(DESIGN) DESIGN_MACROS="$(MACROS)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_VT="$(SYNTH_VT)" \
+	    SYNTH_THREADS=$(TOOL_THREADS) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	    RTL_DEFINES="$(RTL_DEFINES)" SDC_FILE=$(SDC_FUNC) $(SYNTH))
+	@cat $(SYNTH_DIR)/synth_counts.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+FLOORPLAN_SCRIPTS := $(addprefix flow/,setup.tcl settings.tcl floorplan.tcl tiles.tcl power.tcl scan.tcl) \
+                     $(wildcard flow/outline.tcl)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/synth.v FORCE
+	$(call digest,$(SYNTH_DIR)/synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS),$(PNR))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
+	$(call run_stage,floorplan,$(FLOORPLAN_DIR)/floorplan.log, \
+	    env STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/synth.v SDC_FILE=$(SDC_FUNC) $(PNR) flow/floorplan.tcl)
+	@cat $(FLOORPLAN_DIR)/floorplan.rpt
+
+$(FLOORPLAN_DIR)/floorplan.def $(FLOORPLAN_DIR)/outline.tcl: $(FLOORPLAN_DIR)/floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_SCRIPTS := $(addprefix flow/,setup.tcl settings.tcl place.tcl report.tcl scan.tcl)
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call digest,$(FLOORPLAN_DIR)/floorplan.odb $(SDC_FUNC) $(PLACE_SCRIPTS),$(PNR))
+
+$(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
+	@rm -f $(PLACE_DIR)/summary.rpt
+	$(call run_stage,place,$(PLACE_DIR)/place.log, \
+	    env STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC_FILE=$(SDC_FUNC) $(PNR) flow/place.tcl)
+	@cat $(PLACE_DIR)/summary.rpt
+
+$(PLACE_DIR)/place.def: $(PLACE_DIR)/place.odb
+
+# ----------------------------------------------------------------------------
+# Views and checks of the layout
+# ----------------------------------------------------------------------------
+$(PLACE_DIR)/place.png: $(PLACE_DIR)/place.def $(FLOORPLAN_DIR)/outline.tcl flow/picture.tcl flow/tiles.tcl
+	env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PICTURE_DEF=$< PICTURE=$@ $(LAYOUT_TOOL) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# Holds a DEF to the floorplan and scan targets.
+check_layout = env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl CHECK_DEF=$(1) CHECK_STAGE=$(2) \
+    $(LAYOUT_TOOL) flow/check_floorplan.tcl
+
+FAULT_DIR := $(BUILD_DIR)/faults
+
+.PHONY: synth floorplan place early-def picture check-floorplan check-floorplan-fault freeze-outline
+
+synth: $(SYNTH_DIR)/synth.v
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+place: $(PLACE_DIR)/place.odb
+early-def: $(PLACE_DIR)/place.def
+picture: $(PLACE_DIR)/place.png
+
+check-floorplan: $(FLOORPLAN_DIR)/floorplan.def $(PLACE_DIR)/place.def
+	$(call check_layout,$(FLOORPLAN_DIR)/floorplan.def,floorplan)
+	$(call check_layout,$(PLACE_DIR)/place.def,place)
+
+# The check must fail on a layout with a flipped macro and a pin on a notch
+# edge, which tests/cases/floorplan_fault.tcl makes from the placed DEF.
+check-floorplan-fault: $(PLACE_DIR)/place.def
+	@mkdir -p $(FAULT_DIR)
+	env SOURCE_DEF=$< FAULT_DEF=$(FAULT_DIR)/fault.def OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl \
+	    $(LAYOUT_TOOL) tests/cases/floorplan_fault.tcl > $(FAULT_DIR)/fault.log 2>&1
+	@if $(call check_layout,$(FAULT_DIR)/fault.def,place) > $(FAULT_DIR)/check.log 2>&1; then \
+	    echo "check-floorplan-fault: the check passed a faulty layout"; exit 1; \
+	else \
+	    grep FAIL $(FAULT_DIR)/check.log; echo "check-floorplan-fault: the check failed as it must"; \
+	fi
+
+# Freezes the outline at RTL freeze.
+freeze-outline: $(FLOORPLAN_DIR)/outline.tcl
+	{ echo "# ============================================================================"; \
+	  echo "# outline.tcl"; echo "# Frozen outline of bvh_encoder"; \
+	  echo "# ============================================================================"; echo; \
+	  cat $<; } > flow/outline.tcl

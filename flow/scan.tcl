@@ -1,0 +1,150 @@
+# ============================================================================
+# scan.tcl
+# Scan flop swap and chain stitching by location
+# ============================================================================
+
+# Replaces each plain flop by the scan flop of the same drive and flavour. The
+# new cell keeps the instance name, so registers still pair with the RTL.
+# Until the chains are stitched, each scan input takes the flop's own output.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [$block findNet scan_en]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} continue
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
+        }
+        [$scan_inst findITerm SE] connect $scan_enable
+        set loop [dict get $nets QN]
+        if {$loop eq "NULL"} { set loop [dict get $nets D] }
+        [$scan_inst findITerm SI] connect $loop
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped for scan flops"
+}
+
+# The clock port that reaches a flop, through clock gates and buffers.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input [expr {[$cell findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$cell findITerm $input] getNet]
+    }
+    return ""
+}
+
+# Orders flops along horizontal bands, west to east and back, so that
+# neighbours in a chain lie close together.
+proc serpentine {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int([ord::dbu_to_microns $y] / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# The flops nearest a port that are not the first stage of a synchronizer.
+proc nearest_flops {flops port count} {
+    set bpin [lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set keyed {}
+    foreach flop $flops {
+        if {[string match *stage_0* [$flop getName]]} continue
+        lassign [$flop getLocation] flop_x flop_y
+        lappend keyed [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop]
+    }
+    lmap entry [lrange [lsort -integer -index 0 $keyed] 0 [expr {$count - 1}]] { lindex $entry 1 }
+}
+
+# Moves a scan output port from its tied driver to the last flop of a chain,
+# and removes the tie cells and buffers that no longer drive anything.
+proc connect_scan_output {port net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set old [$bterm getNet]
+    $bterm connect $net
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        set input [lsearch -inline -not [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"}
+        }] NULL]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old [expr {$input eq "" ? "NULL" : $input}]
+    }
+}
+
+# Stitches the scan flops into chains by location. The reg_clk flops form
+# the last chain, and the core_clk flops share the others evenly, so no chain
+# changes clock. No chain ends on the first stage of a synchronizer.
+proc stitch_scan_chains {chains band} {
+    set block [ord::get_db_block]
+    set domains [dict create core_clk {} reg_clk {}]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set source [clock_source $inst]
+        if {![dict exists $domains $source]} { error "scan: [$inst getName] is clocked from '$source'" }
+        dict lappend domains $source $inst
+    }
+
+    # Each chain starts and ends on flops next to the scan pins, since the
+    # scan ports keep their budgets in functional mode too.
+    set count [expr {$chains - 1}]
+    foreach domain {core_clk reg_clk} number [list $count 1] {
+        foreach end {tail head} port {"scan_out\[0\]" "scan_in\[0\]"} {
+            set pool [dict get $domains $domain]
+            set nearest [nearest_flops $pool $port $number]
+            dict set ends $domain $end $nearest
+            dict set domains $domain [lmap flop $pool { if {$flop in $nearest} continue; set flop }]
+        }
+    }
+
+    set core [serpentine [dict get $domains core_clk] $band]
+    set groups {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * [llength $core] / $count}]
+        set last [expr {($chain + 1) * [llength $core] / $count - 1}]
+        lappend groups [concat [lindex [dict get $ends core_clk head] $chain] [lrange $core $first $last] \
+            [lindex [dict get $ends core_clk tail] $chain]]
+    }
+    lappend groups [concat [dict get $ends reg_clk head] [serpentine [dict get $domains reg_clk] $band] \
+        [dict get $ends reg_clk tail]]
+
+    set chain 0
+    foreach flops $groups {
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach flop $flops {
+            set input [$flop findITerm SI]
+            $input disconnect
+            $input connect $previous
+            set output [$flop findITerm QN]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+            }
+            set previous [$output getNet]
+        }
+        connect_scan_output "scan_out\[$chain\]" $previous
+        puts "scan: chain $chain holds [llength $flops] flops"
+        incr chain
+    }
+}

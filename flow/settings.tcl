@@ -1,0 +1,88 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of bvh_encoder by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+set top           bvh_encoder
+set platform      $::env(FLOW_HOME)/platforms/asap7
+set site          asap7sc7p5t
+set tap_master    TAPCELL_ASAP7_75t_L
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_256x256}
+
+# LVT is the default flavour. SLVT is kept for timing repair alone, and RVT
+# is read for the clock gate cell that the RTL instantiates.
+set flavours      {LVT SLVT RVT}
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *_R}
+set repair_only   {*_SL}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline is sized once from the synthesized area with scan flops, and
+# flow/outline.tcl holds it from RTL freeze on.
+set utilization      0.56
+set utilization_tolerance 0.01
+set utilization_ceiling   0.66
+set aspect_ratio     1.4
+set notch_share      0.20
+set tile_min_height  135.0
+set notch_margin     0.054
+
+# Macro columns and the channels that their pin edges face
+set lane_channel     24.0
+set channel_min      10.0
+set macro_halo       2.0
+set macro_pin_layer  M4
+set mouth_depth      10.0
+set pin_margin       4.0
+
+# ----------------------------------------------------------------------------
+# Pins and routing
+# ----------------------------------------------------------------------------
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set signal_layers         M2-M7
+set clock_layers          M4-M7
+set pin_layer_lowest      2
+set pin_layer_highest     7
+set routing_layer_highest 7
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.018
+set strap_pitch      5.4
+set top_strap_pitch  21.6
+set top_strap_width  0.544
+set supply_pin_layer M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.60
+set port_buffer      BUFx4_ASAP7_75t_L
+set scan_chains      16
+set scan_band        10.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set layer_adjustment  0.25
+set fill_cells        [concat {*}[lmap flavour {L SL R} {
+    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour }
+}]]
