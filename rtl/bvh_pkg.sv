@@ -6,7 +6,7 @@
 package bvh_pkg;
 
   // Sizing
-  localparam int LANES          = 4;
+  localparam int LANES          = 2;
   localparam int BEAT_BITS      = 512;
   localparam int RECORD_BITS    = 1024;
   localparam int ADDR_BITS      = 41;   // record address [47:7]
@@ -15,8 +15,10 @@ package bvh_pkg;
   localparam int MAX_TRIANGLES  = 128;
   localparam int SCAN_CHAINS    = 16;
 
-  // Register stages of the distribution bus ahead of each lane
-  localparam int BUS_STAGES [5] = '{1, 1, 2, 3, 3};
+  // Distribution bus stage that feeds each lane. The bus passes the lanes in
+  // lane order, so the entries never decrease. Lane 1 sits in the far arm
+  // past the notch, three stages along the bus.
+  localparam int BUS_TAP [5] = '{1, 3, 3, 3, 3};
 
   // Beat type codes
   localparam logic [1:0] BEAT_RESERVED = 2'b00;

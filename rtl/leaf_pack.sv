@@ -1,0 +1,133 @@
+// ============================================================================
+// leaf_pack.sv
+// Field append into 1,024-bit leaf blocks
+// ============================================================================
+
+// One field per cycle. In the cycle in which a field is in the field
+// register, its bit offset is taken from the running offset and the field is
+// shifted and merged into the line.
+
+module leaf_pack (
+  input  logic          clk,
+  input  logic          rst,
+
+  // Fields, each with its length and block marks
+  input  logic          field_valid,
+  output logic          field_ready,
+  input  logic [127:0]  field_data,
+  input  logic [7:0]    field_length,
+  input  logic          field_first,
+  input  logic [2:0]    field_slot,
+  input  logic          field_close,
+  input  logic          field_end_block,
+  input  logic          field_blk_end,
+  input  logic [6:0]    field_block,
+  input  logic          field_treelet,
+
+  // Leaf blocks
+  output logic          blk_valid,
+  input  logic          blk_ready,
+  output logic [1023:0] blk_data,
+  output logic [6:0]    blk_index,
+  output logic          blk_slot,
+  output logic          blk_end
+);
+
+  logic advance;
+
+  assign field_ready = advance;
+
+  // ==========================================================================
+  // Running offset
+  // ==========================================================================
+
+  // A piece starts on its slot, so the offset restarts there. The placement
+  // has already checked that the whole piece fits in the block.
+
+  logic [10:0]  offset;
+  logic [9:0]   position;
+  logic [10:0]  offset_next;
+
+  assign position = field_first ? {field_slot, 7'd0} : offset[9:0];
+  assign offset_next = {1'b0, position} + {3'd0, field_length};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offset <= 11'd0;
+    end else if (advance && field_valid) begin
+      offset <= offset_next;
+    end
+  end
+
+  // ==========================================================================
+  // Shift and merge into the line
+  // ==========================================================================
+
+  // Every field is a whole number of bytes, so the field moves by bytes within
+  // a 256-bit window, and the window is merged into two 128-bit words.
+  //
+  // The line is the block register. A complete line stays until the egress
+  // takes it, and a field for the next block merges into an empty line in the
+  // cycle in which it is taken. A piece moved to the next block closes the
+  // line in the cycle in which its header enters the field register, so the
+  // move costs no cycle.
+
+  logic [255:0]  window;
+  logic [2:0]    word;
+  logic [1023:0] placed;
+  logic          hold;
+
+  assign window = {128'd0, field_data} << {position[6:3], 3'd0};
+  assign word = position[9:7];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      placed[128*i +: 128] = (word == 3'(i)) ? window[127:0] : 128'd0;
+      if (i > 0 && word == 3'(i - 1)) begin
+        placed[128*i +: 128] = placed[128*i +: 128] | window[255:128];
+      end
+    end
+  end
+
+  assign hold = field_valid && blk_valid && !blk_ready;
+  assign advance = !hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blk_data <= 1024'd0;
+      blk_valid <= 1'b0;
+    end else if (field_valid && !hold) begin
+      blk_data <= (blk_valid ? 1024'd0 : blk_data) | placed;
+      blk_valid <= field_end_block || field_close;
+    end else if (!field_valid && field_close && !blk_valid) begin
+      blk_valid <= 1'b1;
+    end else if (blk_valid && blk_ready) begin
+      blk_data <= 1024'd0;
+      blk_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (field_valid && !hold) begin
+      blk_index <= field_block;
+      blk_slot <= field_treelet;
+      blk_end <= field_blk_end;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst && advance && field_valid) begin
+      assert (offset_next <= 11'd1024)
+        else $error("leaf_pack: field passes the end of the block");
+    end
+    if (!rst && field_close) begin
+      assert (!blk_valid || field_valid)
+        else $error("leaf_pack: a moved piece finds a closed line");
+    end
+  end
+
+endmodule
