@@ -110,8 +110,15 @@ module lane_egress
         record_child_base <= 6'd0;
       end
     end
+    // Constant part-selects per step. Yosys, which reads the RTL for the
+    // mutation check, writes only the first part of a variable part-select
+    // into an array word.
     if (quant_child_valid) begin
-      record_offsets[quant_child_slot][32*quant_child_step +: 32] <= quant_child_offsets;
+      case (quant_child_step)
+        2'd0:    record_offsets[quant_child_slot][31:0]  <= quant_child_offsets;
+        2'd1:    record_offsets[quant_child_slot][63:32] <= quant_child_offsets;
+        default: record_offsets[quant_child_slot][95:64] <= quant_child_offsets;
+      endcase
     end
   end
 
