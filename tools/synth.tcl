@@ -28,8 +28,10 @@ foreach macro $macros {
 # DFFHQx4 has no scan twin, so flops map to DFFHQN* and are swapped for
 # SDFH* after the floorplan. Small and fractional drives are barred to ease
 # routing, as the kit's own flow does. RVT is read for the clock gate cell
-# that the RTL instantiates and stays out of the mapping.
-set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *_R}
+# that the RTL instantiates and stays out of the mapping. Of the other clock
+# gates only the one that set_clock_gating names is used.
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *_R}
 set_dont_use $barred
 
 # Sources
@@ -48,9 +50,17 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Clock gates
+# Enables shared by at least CLOCK_GATE_BITS register bits become gates of
+# one cell. Their test enable is tied low here and joined to scan_en in the
+# floorplan, with the scan swap.
+set_clock_gating -cells $clock_gate_cell -min_bits $::env(CLOCK_GATE_BITS)
+
 # Build
+# The hints hold the stages and the gated registers that guide eqcheck.
 synthesize -stages $out/stages
 write_netlist $out/synth.v
+write_hints $out/hints
 
 # Reports
 report_results > $out/synth_results.rpt

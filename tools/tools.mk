@@ -16,6 +16,7 @@ PNR         = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 # Pictures and checks of a DEF in the open tools
 LAYOUT_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-# Simulation, and equivalence of a netlist to the RTL
+# Simulation, and equivalence of a netlist to the RTL. tools/equiv.mk runs
+# tools/equiv.sh, which writes the reference and the job for eqcheck.
 SIM         = poppy sim
 EQUIV       = eqcheck --config
