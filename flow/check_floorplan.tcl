@@ -46,7 +46,7 @@ proc inside {a b} {
     expr {$ax1 >= $bx1 - 0.001 && $ay1 >= $by1 - 0.001 && $ax2 <= $bx2 + 0.001 && $ay2 <= $by2 + 0.001}
 }
 
-set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y]
+set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y $outline_lanes]
 set notch [list $notch_x $notch_y $outline_width $outline_height]
 set notch_wires [list $notch_x [expr {$notch_y + $notch_margin}] $outline_width $outline_height]
 set l_area [expr {$outline_width * $outline_height - ($outline_width - $notch_x) * ($outline_height - $notch_y)}]
@@ -81,8 +81,14 @@ foreach inst [$block getInsts] {
 }
 set start [expr {($logic_area + $macro_area) / $l_area}]
 set full [expr {($logic_area + $physical_area + $macro_area) / $l_area}]
+# Where the lane tiles set the outline height, the outline may stand below
+# the set utilization.
+set tile_bound [expr {$outline_height <= 2 * $tile_min_height + 0.6}]
 set faults {}
-if {$stage eq "floorplan" && abs($start - $utilization) > $utilization_tolerance} {
+if {$stage eq "floorplan" && $start > $utilization + $utilization_tolerance} {
+    lappend faults [format "starting utilization %.1f%% over %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+}
+if {$stage eq "floorplan" && !$tile_bound && $start < $utilization - $utilization_tolerance} {
     lappend faults [format "starting utilization %.1f%% against %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
 }
 if {$stage ne "floorplan" && $full > $utilization_ceiling} {
@@ -264,6 +270,32 @@ if {$stage ne "floorplan"} {
     verdict placed $faults "every instance placed"
     verdict scan_flops [concat $plain $open_inputs] "$scan_flops scan flops with SI and SE connected, no plain flop"
 
+    # Every clock gate opens in shift: its test enable comes from scan_en
+    # through buffers and an even number of inverters.
+    proc scan_enable_source {net} {
+        set inverted 0
+        while {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] { return [expr {$inverted ? "~" : ""}][$bterm getName] }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return [$cell getName] }
+            if {[string match *INV* $master]} { set inverted [expr {!$inverted}] }
+            set net [[$cell findITerm A] getNet]
+        }
+        return ""
+    }
+    set faults {}
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr gates
+        set source [scan_enable_source [[$inst findITerm SE] getNet]]
+        if {$source ne "scan_en"} { lappend faults "[$inst getName]/SE from '$source'" }
+    }
+    verdict clock_gates $faults "$gates clock gates with their test enable on scan_en"
+
     # Scan chains, traced from each scan input through buffers to its output
     # The next link of a chain: the scan flop or scan output that a net
     # reaches through buffers and inverters.
@@ -312,7 +344,7 @@ if {$stage ne "floorplan"} {
     verdict scan_chains $faults "[llength $lengths] chains of $lengths flops"
 
     # Tile share of each lane's cells, for the record
-    foreach lane {0 1 2 3} {
+    for {set lane 0} {$lane < $outline_lanes} {incr lane} {
         set tile [dict get $tiles lane$lane]
         set total 0
         set home 0

@@ -5,6 +5,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/tiles.tcl
+set lanes [package_lanes $::env(PACKAGE_FILE)]
 
 # Scan flops
 swap_scan_flops
@@ -35,13 +37,17 @@ foreach inst [$block getInsts] {
 
 # The outline is an L: a bounding box of the set aspect ratio whose northeast
 # corner is given to the neighbouring block. The notch is as tall as the north
-# row of tiles.
+# row of tiles. At few lanes the height of the lane tiles, not the area, sets
+# the outline, which then keeps its aspect ratio below the set utilization.
 if {[file exists $flow_dir/outline.tcl]} {
     source $flow_dir/outline.tcl
+    if {$outline_lanes != $lanes} {
+        error "floorplan: the frozen outline is for $outline_lanes lanes and the RTL has $lanes"
+    }
 } else {
     set l_area [expr {($cell_area + $macro_area) / $utilization}]
     set height [expr {max(sqrt($l_area / ($aspect_ratio * (1 - $notch_share))), 2 * $tile_min_height)}]
-    set width  [expr {$l_area / ($height * (1 - $notch_share))}]
+    set width  [expr {$aspect_ratio * $height}]
     set outline_height [snap $height [expr {2 * $row_height}]]
     set outline_width  [snap $width $site_width]
     set notch_y        [snap [expr {$outline_height / 2}] $row_height]
@@ -50,6 +56,7 @@ if {[file exists $flow_dir/outline.tcl]} {
 }
 
 set outline_file [open $stage_dir/outline.tcl w]
+puts $outline_file "set outline_lanes  $lanes"
 puts $outline_file "set outline_width  $outline_width"
 puts $outline_file "set outline_height $outline_height"
 puts $outline_file "set notch_x        $notch_x"
@@ -82,8 +89,7 @@ foreach layer [$tech getLayers] {
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
-source $flow_dir/tiles.tcl
-set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y]
+set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y $lanes]
 set north_split [lindex [dict get $tiles lane0] 2]
 
 # ----------------------------------------------------------------------------
@@ -170,10 +176,11 @@ proc place_lane {lane tile hug outer} {
     create_blockage -region [list [lindex $channel 0] $mouth_y1 [lindex $channel 1] $mouth_y2] -soft
 }
 
-place_lane 0 [dict get $tiles lane0] north west
-place_lane 2 [dict get $tiles lane2] north east
-place_lane 1 [dict get $tiles lane1] south west
-place_lane 3 [dict get $tiles lane3] south east
+dict for {name tile} $tiles {
+    if {[regexp {^lane(\d+)$} $name -> lane]} {
+        place_lane $lane $tile {*}[lane_sides $tile $notch_x $notch_y $outline_width]
+    }
+}
 
 # The staging pair stands back to back at the top of the middle tile, so the
 # south edge below stays free for the L2 pins and their registers.
@@ -240,6 +247,7 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
 # ----------------------------------------------------------------------------
 set l_area [expr {$outline_width * $outline_height - ($outline_width - $notch_x) * ($outline_height - $notch_y)}]
 set report [open $stage_dir/floorplan.rpt w]
+puts $report [format "%-24s %12d" lanes $lanes]
 puts $report [format "%-24s %12.1f" outline_width_um $outline_width]
 puts $report [format "%-24s %12.1f" outline_height_um $outline_height]
 puts $report [format "%-24s %12.1f" notch_width_um [expr {$outline_width - $notch_x}]]

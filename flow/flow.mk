@@ -29,6 +29,9 @@ RTL_INCLUDES ?= $(call design_field,inc)
 RTL_DEFINES  ?= $(call design_field,defines)
 RTL_HEADERS  := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh $(folder)/*.vh))
 
+# The floorplan takes the lane count from the shared parameters.
+PACKAGE_FILE := $(filter %/bvh_pkg.sv,$(RTL_FILES))
+
 # ----------------------------------------------------------------------------
 # Content digests
 # ----------------------------------------------------------------------------
@@ -54,14 +57,15 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 SYNTH_VT ?= LVT RVT
+CLOCK_GATE_BITS ?= 32
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call digest,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) tools/synth.tcl,$(SYNTH) $(SYNTH_VT) $(RTL_INCLUDES) $(RTL_DEFINES))
+	$(call digest,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FUNC) tools/synth.tcl,$(SYNTH) $(SYNTH_VT) $(CLOCK_GATE_BITS) $(RTL_INCLUDES) $(RTL_DEFINES))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
 	$(call run_stage,synth,$(SYNTH_DIR)/synth.log, \
 	    env DESIGN_TOP=$(DESIGN) DESIGN_MACROS="$(MACROS)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_VT="$(SYNTH_VT)" \
-	    SYNTH_THREADS=$(TOOL_THREADS) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	    CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) SYNTH_THREADS=$(TOOL_THREADS) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
 	    RTL_DEFINES="$(RTL_DEFINES)" SDC_FILE=$(SDC_FUNC) $(SYNTH))
 	@cat $(SYNTH_DIR)/synth_counts.rpt
 
@@ -72,11 +76,12 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/,setup.tcl settings.tcl floorplan.tcl tile
                      $(wildcard flow/outline.tcl)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/synth.v FORCE
-	$(call digest,$(SYNTH_DIR)/synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS),$(PNR))
+	$(call digest,$(SYNTH_DIR)/synth.v $(PACKAGE_FILE) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS),$(PNR))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	$(call run_stage,floorplan,$(FLOORPLAN_DIR)/floorplan.log, \
-	    env STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/synth.v SDC_FILE=$(SDC_FUNC) $(PNR) flow/floorplan.tcl)
+	    env STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/synth.v PACKAGE_FILE=$(PACKAGE_FILE) \
+	    SDC_FILE=$(SDC_FUNC) $(PNR) flow/floorplan.tcl)
 	@cat $(FLOORPLAN_DIR)/floorplan.rpt
 
 $(FLOORPLAN_DIR)/floorplan.def $(FLOORPLAN_DIR)/outline.tcl: $(FLOORPLAN_DIR)/floorplan.odb
@@ -95,7 +100,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	    env STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC_FILE=$(SDC_FUNC) $(PNR) flow/place.tcl)
 	@cat $(PLACE_DIR)/summary.rpt
 
-$(PLACE_DIR)/place.def: $(PLACE_DIR)/place.odb
+$(PLACE_DIR)/place.def $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb
 
 # ----------------------------------------------------------------------------
 # Views and checks of the layout
@@ -132,6 +137,8 @@ check-floorplan-fault: $(PLACE_DIR)/place.def
 	else \
 	    grep FAIL $(FAULT_DIR)/check.log; echo "check-floorplan-fault: the check failed as it must"; \
 	fi
+
+include tools/equiv.mk
 
 # Freezes the outline at RTL freeze.
 freeze-outline: $(FLOORPLAN_DIR)/outline.tcl

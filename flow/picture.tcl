@@ -19,7 +19,7 @@ read_def $::env(PICTURE_DEF)
 
 # Tiles
 # Each tile is drawn as a region, which this session adds and never saves.
-dict for {name box} [outline_tiles $outline_width $outline_height $notch_x $notch_y] {
+dict for {name box} [outline_tiles $outline_width $outline_height $notch_x $notch_y $outline_lanes] {
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
 }

@@ -32,6 +32,24 @@ proc swap_scan_flops {} {
         incr swapped
     }
     puts "scan: $swapped flops swapped for scan flops"
+
+    # Synthesis ties the test enable of the clock gates that it infers low.
+    # Joined to scan_en, they open in shift, so the flops behind them shift.
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        set net [$test_enable getNet]
+        if {$net eq $scan_enable} continue
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            error "scan: test enable of [$inst getName] is neither scan_en nor tied low"
+        }
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr joined
+    }
+    puts "scan: $joined clock gates joined to scan_en"
 }
 
 # The clock port that reaches a flop, through clock gates and buffers.

@@ -58,8 +58,10 @@ if {[info exists ::env(INPUT_DB)]} {
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
-# Saves the stage's database, and a DEF for the open tools and sign-off.
+# Saves the stage's database, a DEF for the open tools and sign-off, and
+# the netlist for the equivalence check.
 proc save_stage {name} {
     write_db $::stage_dir/$name.odb
     write_def $::stage_dir/$name.def
+    write_verilog $::stage_dir/$name.v
 }

@@ -17,8 +17,8 @@ package bvh_pkg;
 
   // Distribution bus stage that feeds each lane. The bus passes the lanes in
   // lane order, so the entries never decrease. Lane 1 sits in the far arm
-  // past the notch, three stages along the bus.
-  localparam int BUS_TAP [5] = '{1, 3, 3, 3, 3};
+  // past the notch, two stages along the bus.
+  localparam int BUS_TAP [5] = '{1, 2, 3, 3, 3};
 
   // Beat type codes
   localparam logic [1:0] BEAT_RESERVED = 2'b00;
