@@ -80,8 +80,8 @@ The port is a four-phase handshake in the ``reg_clk`` domain.
 3. The host lowers ``reg_req``, and the encoder then lowers ``reg_ack``.
 4. A new request may start once ``reg_ack`` is 0.
 
-``reg_ack`` rises between the 5th and the 12th rising edge of ``reg_clk``
-after the first edge that samples ``reg_req`` high. A register read returns the value at one ``core_clk`` edge
+Counting the first ``reg_clk`` edge that samples ``reg_req`` high as edge 1,
+``reg_ack`` rises after edge 6 and no later than edge 12. A register read returns the value at one ``core_clk`` edge
 during the access.
 
 4.2 Register map
@@ -98,7 +98,7 @@ Addr    Name             Type   Reset     Bits
 0x001   LANE_ENABLE      RW     all ones  [LANES-1:0] lane may take new treelets
 0x002   BLOCK_FORMAT     RW     0x1       [0] vertex sharing, [2:1] minimum delta
                                           width code
-0x003   STATUS           RO     0         [LANES-1:0] lane holds a treelet,
+0x003   STATUS           RO     0x20000   [LANES-1:0] lane holds a treelet,
                                           [16] staging FIFO holds data,
                                           [17] input is dropping beats until
                                           a header
@@ -108,6 +108,9 @@ Addr    Name             Type   Reset     Bits
 0x007   ERROR_COUNT      RC     0         treelets dropped
 0x008   STALL_COUNT      RC     0         cycles with l2_valid 1 and l2_ready 0
 ======= ================ ====== ========= =============================================
+
+After a core reset the input hunts for a header, so ``STATUS`` bit 17 reads 1
+until the first header arrives.
 
 RC counters are 32 bits, wrap at 2^32, and clear on a write of any value.
 A treelet counts in ``TREELET_COUNT`` when its last beat is accepted and it
@@ -135,3 +138,10 @@ or states that the order is free.
 * Records from different lanes leave in a free order (section 3).
 * Two requests on the register port cannot overlap, because of the
   handshake.
+* A write pending on the register port when a core reset arrives completes
+  after the reset ends. The register then holds either its reset value or
+  the written value, and which one is free. A write cut by a register-port
+  reset leaves the old or the new value, and which one is free.
+* A core reset that arrives between the two beats of a record may leave the
+  first beat alone on ``l2_``. The L2 side drops records written during a
+  core reset.

@@ -18,7 +18,7 @@ collapses each group of binary nodes into an 8-wide node, quantizes the child
 boxes, compresses the leaves and writes 128-byte node records and leaf blocks
 to L2 on a 512-bit write stream.
 
-The block is one flat level on ASAP7 with 22 SRAM macros at ``LANES`` = 4.
+The block is one flat level on ASAP7 with 12 SRAM macros at ``LANES`` = 2.
 The core clock runs at 1.44 GHz for A0 and 1.5 GHz for B0. The register port
 runs on its own 250 MHz clock.
 
@@ -53,18 +53,25 @@ synchronizer (``sync_2ff``) and every reset synchronizer (``rst_sync``).
 =========
 
 The number of lanes is the package parameter ``LANES`` (2 to 5). Each lane
-holds five SRAMs, and the staging FIFO holds two more.
+holds five SRAMs, and the staging FIFO holds two more. The plan set
+``LANES`` to the value whose synthesized cell count comes nearest 80,000.
 
-======= ======== =============================
-LANES   SRAMs    Planned cells
-======= ======== =============================
-2       12       about 46,000
-4       22       about 80,000
-5       27       about 97,000
-======= ======== =============================
+The sweep below was synthesized from the same RTL at the slow corner, with
+registers kept, scan-ready flops and clock gates inferred. Each register
+costs two cells on ASAP7, because the flops have only an inverted output and
+every register keeps its own polarity.
 
-The value that gives the cell count nearest 80,000 at the first synthesis
-stands from then on. The figures of that synthesis are in section 13.
+======= ======== ============ ===========
+LANES   SRAMs    Cells        Registers
+======= ======== ============ ===========
+2       12       93,386       28,687
+3       17       133,807      40,305
+4       22       175,518      51,790
+======= ======== ============ ===========
+
+``LANES`` is therefore 2. Lane 0 sits in the northwest tile and lane 1 in the
+far arm past the notch. The two lanes sustain half a beat per cycle, and
+each lane still takes one beat every four cycles.
 
 3. Beat formats
 ===============
@@ -172,7 +179,8 @@ needs no back-pressure. ``in_dist`` holds ``bu_ready`` low only when no
 enabled lane has a free slot for the next header.
 
 Each lane must take at least one input beat every four cycles on the
-reference workload (section 12), so four lanes sustain one beat per cycle.
+reference workload (section 12), so ``LANES`` lanes sustain ``LANES`` / 4
+beats per cycle.
 The lane-rate arithmetic is given in section 11.
 
 5. Collapse
@@ -484,9 +492,10 @@ fields are held stable while the request is high.
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
 Each passes its own two-flop ``rst_sync`` and then reaches the flops as a
-synchronous reset through a registered distribution tree of two stages. So
-the reset takes effect at the flops four clock cycles after the pin falls and
-ends four cycles after it rises. Every ``clock_gate`` passes the clock while
+synchronous reset through a registered distribution tree of two stages. The
+distributed reset is asserted at the flops from the fourth clock edge after
+the pin falls, so they are cleared at the fifth, and it ends four edges after
+the pin rises. Every ``clock_gate`` passes the clock while
 its domain's distributed reset is asserted (DR-4).
 
 ========== ============================================= =====================
@@ -520,9 +529,16 @@ A treelet of B binary nodes with leaves of 1 to 4 triangles brings between
 each, at most three cycles per beat. A leaf of T triangles and V distinct
 vertices needs 1 + (V - 1) + T fields, at most 4T for V = 3T, while it brings
 T + 1 beats with its node beat. The worst split, a 12-vertex leaf cut 2 + 2,
-needs 16 fields for five beats, 3.2 cycles per beat. Reading two leaves ahead
-covers the cycles in which the next treelet's triangle writes hold the
-``tri_buf`` port.
+needs 16 fields for five beats, 3.2 cycles per beat.
+
+The leaf unit forms one field per cycle, but its vertex scan compares one
+vertex per cycle against the held vertex list, and a split leaf's remainder
+is read again from ``tri_buf`` and scanned afresh. The box quantizer takes
+about 29 cycles for a node of eight children. The lane meets its rate on
+the reference workload. A stream in which every leaf is an unshared
+4-triangle leaf that splits takes about 5.4 cycles per beat in the leaf
+unit's own bench, so that case stays below the rate. It is a recorded
+figure of the ``unshared_rate`` run, not a goal.
 
 12. Reference workload
 ======================
