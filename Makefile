@@ -21,7 +21,7 @@ ci:
 	bash tests/ci.sh
 
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
 
 signoff-early: $(PLACE_DIR)/place.def
 	signoff run $(CONFIG) --early $< --out $(SIGNOFF_DIR)/early
