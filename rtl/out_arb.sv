@@ -48,6 +48,10 @@ module out_arb
   logic                      take_last;
   logic [LANE_BITS-1:0]      take_lane;
 
+  // grant is a copy of rec_ready for the beat select, so that the ports to
+  // the lanes drive no more than their wires.
+  logic [LANES-1:0]          grant;
+
   always_comb begin
     take      = 1'b0;
     take_data = '0;
@@ -56,12 +60,12 @@ module out_arb
     take_last = 1'b0;
     take_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      take      = take | (rec_ready[lane] & rec_valid[lane]);
-      take_data = take_data | ({BEAT_BITS{rec_ready[lane]}} & rec_data[lane]);
-      take_addr = take_addr | ({BEAT_ADDR_BITS{rec_ready[lane]}} & rec_addr[lane]);
-      take_kind = take_kind | (rec_ready[lane] & rec_kind[lane]);
-      take_last = take_last | (rec_ready[lane] & rec_last[lane]);
-      take_lane = take_lane | ({LANE_BITS{rec_ready[lane]}} & LANE_BITS'(lane));
+      take      = take | (grant[lane] & rec_valid[lane]);
+      take_data = take_data | ({BEAT_BITS{grant[lane]}} & rec_data[lane]);
+      take_addr = take_addr | ({BEAT_ADDR_BITS{grant[lane]}} & rec_addr[lane]);
+      take_kind = take_kind | (grant[lane] & rec_kind[lane]);
+      take_last = take_last | (grant[lane] & rec_last[lane]);
+      take_lane = take_lane | ({LANE_BITS{grant[lane]}} & LANE_BITS'(lane));
     end
   end
 
@@ -147,31 +151,61 @@ module out_arb
   logic [LANE_BITS-1:0] lock_lane;
   logic [LANE_BITS-1:0] lock_lane_next;
   logic [LANE_BITS-1:0] last_grant;
-  logic [LANE_BITS-1:0] pick_lane;
-  logic                 pick_valid;
 
   assign locked_next    = take ? ~take_last : locked;
   assign lock_lane_next = take ? take_lane : lock_lane;
 
+  // The next grant is formed for each lane that may hold the grant now, and
+  // for no grant, and then chosen by grant. This keeps the loop from
+  // rec_ready through take to rec_ready down to one select.
+  logic [LANES:0][LANES-1:0] ready_case;
+  logic [LANES-1:0]          rec_ready_next;
+
   always_comb begin
-    logic [LANE_BITS:0] index;
-    index      = '0;
-    pick_valid = 1'b0;
-    pick_lane  = lock_lane_next;
-    if (locked_next) begin
-      pick_valid = 1'b1;
-    end
-    else begin
-      for (int offset = LANES; offset >= 1; offset--) begin
-        index = {1'b0, last_grant} + (LANE_BITS + 1)'(offset);
-        if (index >= (LANE_BITS + 1)'(LANES)) begin
-          index = index - (LANE_BITS + 1)'(LANES);
-        end
-        if (rec_valid[index[LANE_BITS-1:0]]) begin
-          pick_valid = 1'b1;
-          pick_lane  = index[LANE_BITS-1:0];
+    for (int held = 0; held <= LANES; held++) begin
+      logic                 took;
+      logic                 took_last;
+      logic                 case_spare;
+      logic                 case_locked;
+      logic [LANE_BITS-1:0] case_lock_lane;
+      logic [LANE_BITS:0]   index;
+      logic                 case_pick_valid;
+      logic [LANE_BITS-1:0] case_pick_lane;
+
+      took      = (held < LANES) ? rec_valid[held % LANES] : 1'b0;
+      took_last = rec_last[held % LANES];
+
+      case_spare     = ~arb_load & (spare_valid | took);
+      case_locked    = took ? ~took_last : locked;
+      case_lock_lane = took ? LANE_BITS'(held % LANES) : lock_lane;
+
+      index           = '0;
+      case_pick_valid = 1'b0;
+      case_pick_lane  = case_lock_lane;
+      if (case_locked) begin
+        case_pick_valid = 1'b1;
+      end
+      else begin
+        for (int offset = LANES; offset >= 1; offset--) begin
+          index = {1'b0, last_grant} + (LANE_BITS + 1)'(offset);
+          if (index >= (LANE_BITS + 1)'(LANES)) begin
+            index = index - (LANE_BITS + 1)'(LANES);
+          end
+          if (rec_valid[index[LANE_BITS-1:0]]) begin
+            case_pick_valid = 1'b1;
+            case_pick_lane  = index[LANE_BITS-1:0];
+          end
         end
       end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        ready_case[held][lane] = ~case_spare & case_pick_valid & (case_pick_lane == LANE_BITS'(lane));
+      end
+    end
+
+    rec_ready_next = {LANES{~|grant}} & ready_case[LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      rec_ready_next = rec_ready_next | ({LANES{grant[lane]}} & ready_case[lane]);
     end
   end
 
@@ -181,6 +215,7 @@ module out_arb
       lock_lane  <= '0;
       last_grant <= '0;
       rec_ready  <= '0;
+      grant      <= '0;
     end
     else begin
       locked    <= locked_next;
@@ -188,9 +223,8 @@ module out_arb
       if (take & ~take_last) begin
         last_grant <= take_lane;
       end
-      for (int lane = 0; lane < LANES; lane++) begin
-        rec_ready[lane] <= ~spare_valid_next & pick_valid & (pick_lane == LANE_BITS'(lane));
-      end
+      rec_ready <= rec_ready_next;
+      grant     <= rec_ready_next;
     end
   end
 
@@ -242,9 +276,12 @@ module out_arb
   // --------------------------------------------------------------------------
 
   logic [1:0]                hold_valid;
-  logic [BEAT_BITS-1:0]      hold_data [2];
-  logic [BEAT_ADDR_BITS-1:0] hold_addr [2];
+  logic [BEAT_BITS-1:0]      head_data;
+  logic [BEAT_ADDR_BITS-1:0] head_addr;
+  logic [BEAT_BITS-1:0]      tail_data;
+  logic [BEAT_ADDR_BITS-1:0] tail_addr;
   logic                      hold_kind [2];
+  logic                      hold_second [2];
   logic                      hold_load_sel;
   logic                      hold_out_sel;
   logic                      hold_free;
@@ -326,27 +363,51 @@ module out_arb
   // --------------------------------------------------------------------------
 
   // The pair is loaded only into a register that was free at the start of
-  // the cycle, and l2_ready drives no more than the valid bits, the select
-  // and the counter events.
-  logic hold_load;
-  logic l2_move;
+  // the cycle. The data of the entry at hold_out_sel is kept in the head
+  // register and that of the other entry in the tail register, so l2_data
+  // and l2_addr come straight from registers.
+  logic                      hold_load;
+  logic                      l2_move;
+  logic                      load_head;
+  logic                      load_tail;
+  logic [BEAT_BITS-1:0]      load_data;
+  logic [BEAT_ADDR_BITS-1:0] load_addr;
 
   assign hold_load = fifo_take | (bypass & hold_free);
   assign l2_move   = l2_valid & l2_ready;
+  assign load_head = hold_load & (hold_load_sel == hold_out_sel);
+  assign load_tail = hold_load & (hold_load_sel != hold_out_sel);
+  assign load_data = read_valid ? read_data : arb_data;
+  assign load_addr = read_valid ? read_addr : arb_addr;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (hold_load & (hold_load_sel == 1'(entry))) begin
-        if (read_valid) begin
-          hold_data[entry] <= read_data;
-          hold_addr[entry] <= read_addr;
-          hold_kind[entry] <= read_kind;
-        end
-        else begin
-          hold_data[entry] <= arb_data;
-          hold_addr[entry] <= arb_addr;
-          hold_kind[entry] <= arb_kind;
-        end
+        hold_kind[entry] <= read_valid ? read_kind : arb_kind;
+        hold_second[entry] <= load_addr[0];
+      end
+    end
+  end
+
+  // The events read their own copy of address bit 0, which keeps the port
+  // registers free of other loads.
+
+  // Head and tail swap places on a move
+  always_ff @(posedge clk) begin
+    if (l2_move) begin
+      head_data <= load_tail ? load_data : tail_data;
+      head_addr <= load_tail ? load_addr : tail_addr;
+      tail_data <= load_head ? load_data : head_data;
+      tail_addr <= load_head ? load_addr : head_addr;
+    end
+    else begin
+      if (load_head) begin
+        head_data <= load_data;
+        head_addr <= load_addr;
+      end
+      if (load_tail) begin
+        tail_data <= load_data;
+        tail_addr <= load_addr;
       end
     end
   end
@@ -381,8 +442,8 @@ module out_arb
     end
   end
 
-  assign l2_data = hold_data[hold_out_sel];
-  assign l2_addr = hold_addr[hold_out_sel];
+  assign l2_data = head_data;
+  assign l2_addr = head_addr;
 
   // --------------------------------------------------------------------------
   // Events and state
@@ -395,8 +456,8 @@ module out_arb
       stall_event <= 1'b0;
     end
     else begin
-      node_event  <= l2_move & l2_addr[0] & ~hold_kind[hold_out_sel];
-      block_event <= l2_move & l2_addr[0] & hold_kind[hold_out_sel];
+      node_event  <= l2_move & hold_second[hold_out_sel] & ~hold_kind[hold_out_sel];
+      block_event <= l2_move & hold_second[hold_out_sel] & hold_kind[hold_out_sel];
       stall_event <= l2_valid & ~l2_ready;
     end
   end
@@ -410,6 +471,7 @@ module out_arb
   always @(posedge clk) begin
     if (~rst) begin
       assert ((rec_ready & (rec_ready - 1'b1)) == '0);
+      assert (grant == rec_ready);
       assert (~(take & spare_valid));
       assert (~(read_valid & bypass));
       assert (~(locked & take & (take_lane != lock_lane)));
