@@ -10,7 +10,7 @@ CONFIG      := signoff/bvh_encoder.toml
 SIGNOFF_DIR := build/signoff
 SIGNOFF_J   ?= 4
 
-.PHONY: all ci sim equiv signoff signoff-function signoff-early signoff-slack
+.PHONY: all ci sim equiv signoff signoff-function signoff-early signoff-slack stage-slack
 
 all: place
 
@@ -36,3 +36,10 @@ signoff-slack: $(FINAL_DEF)
 
 signoff: $(FINAL_DEF)
 	signoff run $(CONFIG) -j $(SIGNOFF_J)
+
+# ----------------------------------------------------------------------------
+# Worst slack of each unit after placement
+# ----------------------------------------------------------------------------
+stage-slack: $(PLACE_DIR)/place.odb
+	env STAGE_DIR=$(PLACE_DIR) INPUT_DB=$< SDC_FILE=$(SDC_FUNC) $(PNR) flow/stage_slack.tcl > $(PLACE_DIR)/stage_slack.log 2>&1
+	@cat $(PLACE_DIR)/stage_slack.rpt

@@ -81,20 +81,35 @@ foreach inst [$block getInsts] {
 }
 set start [expr {($logic_area + $macro_area) / $l_area}]
 set full [expr {($logic_area + $physical_area + $macro_area) / $l_area}]
-# Where the lane tiles set the outline height, the outline may stand below
-# the set utilization.
-set tile_bound [expr {$outline_height <= 2 * $tile_min_height + 0.6}]
 set faults {}
-if {$stage eq "floorplan" && $start > $utilization + $utilization_tolerance} {
-    lappend faults [format "starting utilization %.1f%% over %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
-}
-if {$stage eq "floorplan" && !$tile_bound && $start < $utilization - $utilization_tolerance} {
-    lappend faults [format "starting utilization %.1f%% against %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+if {$stage eq "floorplan" && abs($start - $utilization) > $utilization_tolerance} {
+    lappend faults [format "starting utilization %.1f%% against %.1f%% +- %.1f%%" \
+        [expr {100 * $start}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
 }
 if {$stage ne "floorplan" && $full > $utilization_ceiling} {
     lappend faults [format "utilization %.1f%% over the ceiling of %.1f%%" [expr {100 * $full}] [expr {100 * $utilization_ceiling}]]
 }
 verdict utilization $faults [format "cells and macros %.1f%%, with taps %.1f%% of the L" [expr {100 * $start}] [expr {100 * $full}]]
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+# Every tile lies in the L, and every lane tile is tall enough for its
+# macro columns.
+set faults {}
+set shortest {}
+dict for {name tile} $tiles {
+    lassign $tile x1 y1 x2 y2
+    if {![inside $tile [list 0 0 $outline_width $outline_height]] || [overlaps $tile $notch]} {
+        lappend faults "$name at $tile"
+    }
+    if {[string match lane* $name]} {
+        set tile_height [expr {$y2 - $y1}]
+        lappend shortest $tile_height
+        if {$tile_height < $tile_min_height - 0.001} { lappend faults "$name [format %.1f $tile_height] um tall" }
+    }
+}
+verdict tiles $faults [format "%d tiles in the L, lane tiles at least %.1f um tall" [dict size $tiles] [tcl::mathfunc::min {*}$shortest]]
 
 # ----------------------------------------------------------------------------
 # Notch keep-out
@@ -225,6 +240,22 @@ foreach inst $macros {
     }
 }
 verdict macros $faults "[llength $macros] macros in R0 or MY, in their tiles, pin edges facing $channel_min um of logic"
+
+# A macro stands flush with each core edge or leaves at least row_min of
+# rows before it. A gap narrower than one row holds no row and counts as flush.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set faults {}
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    set east_edge  [expr {$y2 > $notch_y + 0.001 ? $notch_x : $outline_width}]
+    set north_edge [expr {$x2 > $notch_x + 0.001 ? $notch_y : $outline_height}]
+    foreach side {west south east north} gap [list $x1 $y1 [expr {$east_edge - $x2}] [expr {$north_edge - $y2}]] {
+        if {$gap >= $row_height && $gap < $row_min - 0.001} {
+            lappend faults "[$inst getName] [format %.2f $gap] um from the $side edge"
+        }
+    }
+}
+verdict macro_rows $faults "macros flush with the core edges or at least $row_min um from them"
 
 # ----------------------------------------------------------------------------
 # Routing layers

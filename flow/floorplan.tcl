@@ -36,21 +36,35 @@ foreach inst [$block getInsts] {
 }
 
 # The outline is an L: a bounding box of the set aspect ratio whose northeast
-# corner is given to the neighbouring block. The notch is as tall as the north
-# row of tiles. At few lanes the height of the lane tiles, not the area, sets
-# the outline, which then keeps its aspect ratio below the set utilization.
+# corner is given to the neighbouring block. The notch reaches down to half
+# the height, or less where a row of lane tiles needs more height. A lane
+# row holds the tallest macro column with room for rows above it.
+proc snap_up {value step} { format %.3f [expr {ceil($value / $step - 1e-6) * $step}] }
+
 if {[file exists $flow_dir/outline.tcl]} {
     source $flow_dir/outline.tcl
     if {$outline_lanes != $lanes} {
         error "floorplan: the frozen outline is for $outline_lanes lanes and the RTL has $lanes"
     }
 } else {
+    set column_height 0.0
+    foreach master {fakeram_256x128 fakeram_256x64} {
+        set column_height [expr {$column_height + [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight]]}]
+    }
+    set lane_floor [expr {max($tile_min_height, $column_height + $row_min)}]
+    set rows [lane_rows $lanes]
+
     set l_area [expr {($cell_area + $macro_area) / $utilization}]
-    set height [expr {max(sqrt($l_area / ($aspect_ratio * (1 - $notch_share))), 2 * $tile_min_height)}]
+    set height [expr {sqrt($l_area / ($aspect_ratio * (1 - $notch_share)))}]
     set width  [expr {$aspect_ratio * $height}]
     set outline_height [snap $height [expr {2 * $row_height}]]
     set outline_width  [snap $width $site_width]
-    set notch_y        [snap [expr {$outline_height / 2}] $row_height]
+    set south_floor    [expr {"south" in $rows ? $lane_floor : 0.0}]
+    set north_floor    [expr {"north" in $rows ? $lane_floor : 0.0}]
+    set notch_y        [snap_up [expr {max($outline_height / 2, $south_floor)}] $row_height]
+    if {$outline_height - $notch_y < $north_floor} {
+        error "floorplan: the north row is [expr {$outline_height - $notch_y}] um tall and its lanes need $north_floor um"
+    }
     set notch_width    [expr {$notch_share * $outline_width * $outline_height / ($outline_height - $notch_y)}]
     set notch_x        [snap [expr {$outline_width - $notch_width}] $site_width]
 }
@@ -250,9 +264,11 @@ set report [open $stage_dir/floorplan.rpt w]
 puts $report [format "%-24s %12d" lanes $lanes]
 puts $report [format "%-24s %12.1f" outline_width_um $outline_width]
 puts $report [format "%-24s %12.1f" outline_height_um $outline_height]
+puts $report [format "%-24s %12.0f" bounding_box_um2 [expr {$outline_width * $outline_height}]]
 puts $report [format "%-24s %12.1f" notch_width_um [expr {$outline_width - $notch_x}]]
 puts $report [format "%-24s %12.1f" notch_height_um [expr {$outline_height - $notch_y}]]
 puts $report [format "%-24s %12.0f" l_area_um2 $l_area]
+puts $report [format "%-24s %12.1f" notch_share_pct [expr {100 * (1 - $l_area / ($outline_width * $outline_height))}]]
 puts $report [format "%-24s %12.0f" cell_area_um2 $cell_area]
 puts $report [format "%-24s %12.0f" macro_area_um2 $macro_area]
 puts $report [format "%-24s %12.1f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $l_area}]]

@@ -108,35 +108,48 @@ $(PLACE_DIR)/place.def $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb
 $(PLACE_DIR)/place.png: $(PLACE_DIR)/place.def $(FLOORPLAN_DIR)/outline.tcl flow/picture.tcl flow/tiles.tcl
 	env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PICTURE_DEF=$< PICTURE=$@ $(LAYOUT_TOOL) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
+# The documents show the placed layout at a width where the viewer draws the
+# tiles and macros but not the cells, which keeps the file small.
+doc/layout.png: $(PLACE_DIR)/place.def $(FLOORPLAN_DIR)/outline.tcl flow/picture.tcl flow/tiles.tcl
+	env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=1200 \
+	    $(LAYOUT_TOOL) flow/picture.tcl > $(PLACE_DIR)/doc_picture.log 2>&1
+
 # Holds a DEF to the floorplan and scan targets.
 check_layout = env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl CHECK_DEF=$(1) CHECK_STAGE=$(2) \
     $(LAYOUT_TOOL) flow/check_floorplan.tcl
 
 FAULT_DIR := $(BUILD_DIR)/faults
 
-.PHONY: synth floorplan place early-def picture check-floorplan check-floorplan-fault freeze-outline
+.PHONY: synth floorplan place early-def picture doc-picture check-floorplan check-floorplan-fault freeze-outline
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 place: $(PLACE_DIR)/place.odb
 early-def: $(PLACE_DIR)/place.def
 picture: $(PLACE_DIR)/place.png
+doc-picture: doc/layout.png
 
 check-floorplan: $(FLOORPLAN_DIR)/floorplan.def $(PLACE_DIR)/place.def
 	$(call check_layout,$(FLOORPLAN_DIR)/floorplan.def,floorplan)
 	$(call check_layout,$(PLACE_DIR)/place.def,place)
 
-# The check must fail on a layout with a flipped macro and a pin on a notch
-# edge, which tests/cases/floorplan_fault.tcl makes from the placed DEF.
-check-floorplan-fault: $(PLACE_DIR)/place.def
+# The check must fail a floorplan with a flipped macro, a pin on a notch edge
+# and a tenth of the cells removed, which tests/cases/floorplan_fault.tcl
+# makes from the floorplan DEF, and name each of the three faults.
+FAULT_CHECKS := utilization pin_sides macros
+
+check-floorplan-fault: $(FLOORPLAN_DIR)/floorplan.def
 	@mkdir -p $(FAULT_DIR)
 	env SOURCE_DEF=$< FAULT_DEF=$(FAULT_DIR)/fault.def OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl \
 	    $(LAYOUT_TOOL) tests/cases/floorplan_fault.tcl > $(FAULT_DIR)/fault.log 2>&1
-	@if $(call check_layout,$(FAULT_DIR)/fault.def,place) > $(FAULT_DIR)/check.log 2>&1; then \
+	@if $(call check_layout,$(FAULT_DIR)/fault.def,floorplan) > $(FAULT_DIR)/check.log 2>&1; then \
 	    echo "check-floorplan-fault: the check passed a faulty layout"; exit 1; \
-	else \
-	    grep FAIL $(FAULT_DIR)/check.log; echo "check-floorplan-fault: the check failed as it must"; \
 	fi
+	@grep FAIL $(FAULT_DIR)/check.log
+	@for check in $(FAULT_CHECKS); do \
+	    grep -q "^FAIL $$check:" $(FAULT_DIR)/check.log || { echo "check-floorplan-fault: no failure of $$check"; exit 1; }; \
+	done
+	@echo "check-floorplan-fault: the check failed as it must"
 
 include tools/equiv.mk
 

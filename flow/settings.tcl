@@ -23,15 +23,17 @@ set repair_only   {*_SL}
 # ----------------------------------------------------------------------------
 # The outline is sized once from the synthesized area with scan flops, and
 # flow/outline.tcl holds it from RTL freeze on.
-set utilization      0.56
-set utilization_tolerance 0.01
+set utilization           0.56
+set utilization_tolerance 0.005
 set utilization_ceiling   0.66
-set aspect_ratio     1.4
-set notch_share      0.20
-set tile_min_height  135.0
-set notch_margin     0.054
+set aspect_ratio          1.4
+set notch_share           0.20
+set tile_min_height       135.0
+set row_min               14.0
+set notch_margin          0.054
 
-# Macro columns and the channels that their pin edges face
+# Macro columns and the channels that their pin edges face. A macro stands
+# flush with a core edge or leaves at least row_min of rows before it.
 set lane_channel     24.0
 set channel_min      10.0
 set macro_halo       2.0

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan_fault.tcl
-# Placed layout with a flipped macro and a misplaced pin
+# Floorplan with a flipped macro, a misplaced pin and missing cells
 # ============================================================================
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. .. flow]]
@@ -31,5 +31,15 @@ foreach inst [$block getInsts] {
 place_pin -pin_name reg_ack -layer M5 -location [list [expr {$notch_x + 20.0}] $outline_height] \
     -pin_size {0.024 0.084} -force_to_die_boundary
 puts "fault: reg_ack on the notch edge"
+
+# Every tenth standard cell removed, which leaves the outline too large
+set removed 0
+set index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [incr index] % 10} continue
+    odb::dbInst_destroy $inst
+    incr removed
+}
+puts "fault: $removed standard cells removed"
 
 write_def $::env(FAULT_DEF)
