@@ -19,6 +19,7 @@ Run     Stage        LANES   WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC     Ce
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 P1      placement    4       -36.3     -12.96                                 48,577 um2   trial_placement
 P2      placement    2       0         0                                      17,909 um2   trial_placement
+P3      placement    2       0         0                                      18,046 um2   trial_placement
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
 The syntheses that set ``LANES`` are in the record synthesis_size.

@@ -19,6 +19,7 @@ Run     LANES   Outline (um)   Cells      WNS (ps)  TNS (ns)    SLVT    Util.
 ======= ======= ============== ========== ========= =========== ======= ==========
 P1      4       502.0 x 358.6  307,192    -36.3     -12.96      21.8%   58.4%
 P2      2       378.0 x 270.0  94,369     0         0           7.5%    45.3%
+P3      2       336.7 x 240.3  96,147     0         0           6.2%    57.0%
 ======= ======= ============== ========== ========= =========== ======= ==========
 
 2. P1 at four lanes
@@ -41,3 +42,14 @@ and came out at 44.2% starting utilization, below the specification's 56%.
 That outline was rejected, and the floorplan is being redrawn so that both
 the utilization and the tile height hold. The holding-pair select and the
 remaining stage paths are being fixed in the RTL.
+
+4. P3 at 56%
+============
+
+The outline was redrawn from the 56% starting utilization and the 1.4:1
+box. Lane 0 takes a full-height west tile of 94.2 x 240.3 um and lane 1 the
+far arm of 161.5 x 140.1 um. After global placement WNS was -376.7 ps, and
+repair brought it to 0 with 6.2% SLVT. The per-unit worst register slack
+(``make stage-slack``) ranged from about 16 ps in ingress and 19 ps in the
+leaf unit to over 500 ps in the register port. The area-key stage of
+ingress is the tightest unit and is the first candidate for another stage.
