@@ -154,4 +154,7 @@ bench run or flow step that covers it. Bench runs are named by their
      - medium
      - The header and base vertex form one 128-bit field, so the worst leaf
        takes 16 fields.
-     - ``unshared_rate``
+     - ``unshared_rate``, which measures 0.163 beats per cycle per lane.
+       The stream still misses the rate, because the vertex scan compares
+       one vertex per cycle and a split remainder is read again. It stays
+       open as a recorded figure.
