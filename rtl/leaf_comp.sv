@@ -97,22 +97,36 @@ module leaf_comp
     end
   end
 
+  // The fields that steer the placement are reset, since the placement
+  // looks at entry 0 while the queue is empty
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE; i++) begin
-      if (push && push_position == 2'(i)) begin
+      if (rst) begin
+        queue_link[i] <= 1'b0;
+        queue_end[i] <= 1'b0;
+        queue_count_triangles[i] <= 3'd0;
+      end else if (push && push_position == 2'(i)) begin
         queue_link[i] <= leaf_link;
         queue_end[i] <= leaf_end;
-        queue_slot[i] <= leaf_slot;
-        queue_first[i] <= leaf_first;
         queue_count_triangles[i] <= leaf_count;
-        queue_format[i] <= leaf_format;
-        queue_target[i] <= leaf_target;
       end else if (entry_release && i < QUEUE - 1) begin
         queue_link[i] <= queue_link[i+1];
         queue_end[i] <= queue_end[i+1];
+        queue_count_triangles[i] <= queue_count_triangles[i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE; i++) begin
+      if (push && push_position == 2'(i)) begin
+        queue_slot[i] <= leaf_slot;
+        queue_first[i] <= leaf_first;
+        queue_format[i] <= leaf_format;
+        queue_target[i] <= leaf_target;
+      end else if (entry_release && i < QUEUE - 1) begin
         queue_slot[i] <= queue_slot[i+1];
         queue_first[i] <= queue_first[i+1];
-        queue_count_triangles[i] <= queue_count_triangles[i+1];
         queue_format[i] <= queue_format[i+1];
         queue_target[i] <= queue_target[i+1];
       end
@@ -174,11 +188,13 @@ module leaf_comp
     end else begin
       ahead = 2'd0;
     end
-    ahead_slot = queue_slot[ahead];
-    ahead_first = queue_first[ahead];
-    ahead_count = queue_count_triangles[ahead];
-    ahead_format = queue_format[ahead];
   end
+
+  // The read-ahead fields are used only while ahead is 1 or 2
+  assign ahead_slot = (ahead == 2'd2) ? queue_slot[2] : queue_slot[1];
+  assign ahead_first = (ahead == 2'd2) ? queue_first[2] : queue_first[1];
+  assign ahead_count = (ahead == 2'd2) ? queue_count_triangles[2] : queue_count_triangles[1];
+  assign ahead_format = (ahead == 2'd2) ? queue_format[2] : queue_format[1];
 
   assign read_ahead = entry_valid
                       && !read_head
@@ -211,13 +227,21 @@ module leaf_comp
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue && read_head) begin
+    if (rst) begin
+      request_addr <= 8'd0;
+    end else if (read_issue && read_head) begin
       request_addr <= {entry_slot, entry_first + 7'(read_next)};
+    end else if (read_issue) begin
+      request_addr <= {ahead_slot, ahead_first + 7'(ahead_next)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue && read_head) begin
       request_first <= read_next[1:0] == piece_start;
       request_last <= read_next == entry_count - 3'd1;
       request_format <= entry_format;
     end else if (read_issue) begin
-      request_addr <= {ahead_slot, ahead_first + 7'(ahead_next)};
       request_first <= ahead_next == 3'd0;
       request_last <= ahead_next == ahead_count - 3'd1;
       request_format <= ahead_format;
@@ -454,19 +478,30 @@ module leaf_comp
   end
 
   always_ff @(posedge clk) begin
-    if (place_go && piece_opening) begin
+    if (rst) begin
+      pos_value <= 10'd0;
+    end else if (place_go && piece_opening) begin
       pos_value <= {place_block, place_slot};
     end
   end
 
-  // Piece state of the entry at the head and of the read-ahead
+  // Piece state of the entry at the head and of the read-ahead. The start of
+  // the head piece has a block of its own: a release and a split are
+  // exclusive, and two exclusive branches in one chain leave the equivalence
+  // reference a select with an unknown default.
+  always_ff @(posedge clk) begin
+    if (rst || entry_release) begin
+      piece_start <= 2'd0;
+    end else if (trim) begin
+      piece_start <= piece_start + 2'(place_take);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      piece_start <= 2'd0;
       read_next <= 3'd0;
       ahead_next <= 3'd0;
     end else if (entry_release) begin
-      piece_start <= 2'd0;
       if (ahead == 2'd1) begin
         read_next <= ahead_next + 3'(read_issue && read_ahead);
         ahead_next <= 3'd0;
@@ -475,7 +510,6 @@ module leaf_comp
         ahead_next <= ahead_next + 3'(read_issue && read_ahead);
       end
     end else if (trim) begin
-      piece_start <= piece_start + 2'(place_take);
       read_next <= {1'b0, piece_start + 2'(place_take)};
       ahead_next <= 3'd0;
     end else if (read_issue && read_head) begin
@@ -603,18 +637,18 @@ module leaf_comp
   end
 
   always_ff @(posedge clk) begin
+    if (head_advance) begin
+      deltas_left <= header_go ? start_extra : deltas_left - 4'd1;
+    end
+    if (advance && (header_go || issue_triangle)) begin
+      triangles_left <= header_go ? start_take : triangles_left - 3'd1;
+    end
     if (advance && header_go) begin
-      deltas_left <= start_extra;
-      triangles_left <= start_take;
       sequence_widths <= start_widths;
       sequence_block <= start_block;
       sequence_treelet <= start_treelet;
       sequence_end_block <= start_end_block;
       sequence_blk_end <= start_blk_end;
-    end else if (advance && issue_delta) begin
-      deltas_left <= deltas_left - 4'd1;
-    end else if (advance && issue_triangle) begin
-      triangles_left <= triangles_left - 3'd1;
     end
   end
 
@@ -751,24 +785,28 @@ module leaf_comp
     end
   end
 
+  // A start and a field of the sequence are exclusive, so the register has
+  // one enable and a two-way select, for the same reason as the piece start
+  logic          field_load;
+  logic [127:0]  sequence_data;
+  logic [7:0]    sequence_length;
+
+  assign field_load = start || (advance && sequence_active);
+  assign sequence_data = issue_delta ? delta_field : {84'd0, record_data};
+  assign sequence_length = issue_delta ? delta_length : 8'd48;
+
   always_ff @(posedge clk) begin
+    if (field_load) begin
+      field_data <= start ? header_field : sequence_data;
+      field_length <= start ? 8'd128 : sequence_length;
+      field_first <= start;
+      field_end_block <= start ? start_link && start_end_block : issue_last && sequence_end_block;
+      field_blk_end <= start ? start_link && start_blk_end : issue_last && sequence_blk_end;
+      field_block <= start ? start_block : sequence_block;
+      field_treelet <= start ? start_treelet : sequence_treelet;
+    end
     if (start) begin
-      field_data <= header_field;
-      field_length <= 8'd128;
-      field_first <= 1'b1;
       field_slot <= start_slot;
-      field_end_block <= start_link && start_end_block;
-      field_blk_end <= start_link && start_blk_end;
-      field_block <= start_block;
-      field_treelet <= start_treelet;
-    end else if (advance && sequence_active) begin
-      field_data <= issue_delta ? delta_field : {84'd0, record_data};
-      field_length <= issue_delta ? delta_length : 8'd48;
-      field_first <= 1'b0;
-      field_end_block <= issue_last && sequence_end_block;
-      field_blk_end <= issue_last && sequence_blk_end;
-      field_block <= sequence_block;
-      field_treelet <= sequence_treelet;
     end
   end
 

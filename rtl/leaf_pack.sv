@@ -108,7 +108,11 @@ module leaf_pack (
   end
 
   always_ff @(posedge clk) begin
-    if (field_valid && !hold) begin
+    if (rst) begin
+      blk_index <= 7'd0;
+      blk_slot <= 1'b0;
+      blk_end <= 1'b0;
+    end else if (field_valid && !hold) begin
       blk_index <= field_block;
       blk_slot <= field_treelet;
       blk_end <= field_blk_end;

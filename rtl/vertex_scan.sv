@@ -87,7 +87,6 @@ module vertex_scan (
   logic         step_valid;
   logic [95:0]  step_delta;
   logic [1:0]   step_position;
-  logic         step_first;
   logic         step_last;
   logic [1:0]   step_triangle;
   logic [3:0]   step_index [2];
@@ -129,7 +128,6 @@ module vertex_scan (
     if (in_valid) begin
       step_delta <= feed_delta;
       step_position <= in_first ? 2'd1 : 2'd0;
-      step_first <= in_first;
       step_last <= in_last;
       step_triangle <= in_first ? 2'd0 : triangle_count;
       triangle_count <= in_first ? 2'd1 : triangle_count + 2'd1;
@@ -225,7 +223,20 @@ module vertex_scan (
     end
   end
 
-  assign vertex_data = entry_vertex[vertex_head];
+  // Reads through sixteen entries, so that every head value selects one.
+  // Heads 12 to 15 never occur and read entries 8 to 11.
+  logic [95:0]  read_vertex [16];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      read_vertex[i] = entry_vertex[i];
+    end
+    for (int i = ENTRIES; i < 16; i++) begin
+      read_vertex[i] = entry_vertex[i - 4];
+    end
+  end
+
+  assign vertex_data = read_vertex[vertex_head];
 
   // ==========================================================================
   // Triangle records
@@ -282,10 +293,19 @@ module vertex_scan (
     end
   end
 
+  // The counts of triangles past the end of a piece still reach the slot
+  // outputs, so they are reset
   always_ff @(posedge clk) begin
-    if (record_write) begin
-      prefix_count[step_triangle] <= vertex_count + 4'(fresh);
+    for (int k = 0; k < 4; k++) begin
+      if (rst) begin
+        prefix_count[k] <= 4'd0;
+      end else if (record_write && step_triangle == 2'(k)) begin
+        prefix_count[k] <= vertex_count + 4'(fresh);
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (arrive_first) begin
       piece_entry <= tail;
       piece_record <= record_tail;
@@ -346,7 +366,13 @@ module vertex_scan (
   end
 
   always_ff @(posedge clk) begin
-    if (summary_load) begin
+    if (rst) begin
+      out_entry <= 4'd0;
+      out_record <= 3'd0;
+      out_widths <= 6'd0;
+      out_slots <= 16'd0;
+      out_extra <= 16'd0;
+    end else if (summary_load) begin
       out_entry <= piece_entry;
       out_record <= piece_record;
       out_widths <= {code[2], code[1], code[0]};
