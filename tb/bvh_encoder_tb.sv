@@ -428,6 +428,15 @@ module bvh_encoder_tb;
   // Test: L2 back-pressure
   // ==========================================================================
 
+  // One to four nodes at the i-th of a set of scattered node and leaf bases
+  function automatic treelet scattered(input int i);
+    logic [40:0] node_base;
+    logic [40:0] leaf_base;
+    node_base = 41'h0_6000_0000 + 41'(i * 'h1000 + random_range(0, 'h7f0));
+    leaf_base = 41'h0_6080_0000 + 41'(i * 'h1000 + random_range(0, 'h7f0));
+    return at_address(random_range(1, 4), node_base, leaf_base, 12, "scattered bases");
+  endfunction
+
   task automatic test_l2_backpressure();
     int          first;
     real         reference_rate;
@@ -476,6 +485,23 @@ module bvh_encoder_tb;
       send(generator::random_mix());
     end
     wait_idle("random ready", 200_000);
+
+    // Small treelets at scattered bases, so that stored records seldom follow
+    // the one before of their lane and kind and fill the base store; then
+    // short bursts of ready, so that both lanes contend for the arbiter
+    u_l2.ready_percent = 30;
+    u_l2.set_mode(READY_RANDOM);
+    for (int i = 0; i < 64; i++) begin
+      if (i == 32) begin
+        u_l2.burst_on_max  = 3;
+        u_l2.burst_off_max = 4;
+        u_l2.set_mode(READY_BURSTS);
+      end
+      send(scattered(i));
+    end
+    wait_idle("scattered bases", 200_000);
+    u_l2.burst_on_max  = 24;
+    u_l2.burst_off_max = 40;
     stall_expected = 1'b0;
     u_l2.set_mode(READY_ALWAYS);
     check_counters("back-pressure", 1'b1);
@@ -654,7 +680,90 @@ module bvh_encoder_tb;
     end
   endtask
 
+  // One node record and one leaf block at the given record addresses
+  function automatic treelet single_record(input logic [40:0] node_base, input logic [40:0] leaf_base);
+    int        counts [$];
+    geometry_t geometry [$];
+    int        delta [$];
+    treelet    t;
+    counts   = '{1, 1};
+    geometry = '{GEOMETRY_STRIP, GEOMETRY_STRIP};
+    delta    = '{DELTA_NARROW, DELTA_NARROW};
+    t = generator::chain_stream(counts, geometry, delta);
+    t.label = "single record";
+    generator::place_at(t, node_base, leaf_base);
+    generator::build_beats(t);
+    return t;
+  endfunction
+
+  // Until no lane holds a treelet
+  task automatic wait_lanes_empty(input string what);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    value = all_lanes;
+    while ((value & all_lanes) != 0 && polls < 100) begin
+      reg_read(STATUS, value);
+      polls++;
+    end
+    if ((value & all_lanes) != 0) begin
+      fail($sformatf("%s: STATUS 0x%0h, lanes still busy", what, value));
+    end
+  endtask
+
+  // The staging FIFO tells whether a stored record follows the previous
+  // stored record of its lane and kind. A core reset must clear that state:
+  // records that would have followed the records stored before the reset are
+  // stored first after it, with L2 stalled so that they pass through the FIFO.
+  // The first record after the reset bypasses the FIFO, so the lane that
+  // starts changes between the two rounds.
+  task automatic reset_follow_state(input int round, input int first_lane);
+    logic [40:0] node_base [2];
+    logic [40:0] leaf_base [2];
+    int          lane;
+    treelet      t;
+    phase = $sformatf("follow state across a core reset, round %0d", round);
+    for (int l = 0; l < 2; l++) begin
+      node_base[l] = 41'h0_5000_0000 + 41'(round * 'h100 + l * 'h40);
+      leaf_base[l] = node_base[l] + 41'h20;
+    end
+
+    // Two treelets per lane, stored behind the first record
+    stall_expected = 1'b1;
+    u_l2.set_mode(READY_NEVER);
+    for (int l = 0; l < 2; l++) begin
+      reg_write(LANE_ENABLE, 32'h1 << l);
+      for (int i = 0; i < 2; i++) begin
+        t = single_record(node_base[l] + 41'(i), leaf_base[l] + 41'(i));
+        send(t);
+      end
+      while (!t.started) begin
+        @(posedge core_clk);
+      end
+    end
+    wait_lanes_empty(phase);
+    pulse_core_reset(16, 1'b1);
+
+    // The records that follow, one lane at a time
+    for (int k = 0; k < 2; k++) begin
+      lane = (first_lane + k) % 2;
+      reg_write(LANE_ENABLE, 32'h1 << lane);
+      t = single_record(node_base[lane] + 41'd2, leaf_base[lane] + 41'd2);
+      send(t);
+      while (!t.started) begin
+        @(posedge core_clk);
+      end
+      wait_lanes_empty(phase);
+    end
+    reg_write(LANE_ENABLE, all_lanes);
+    u_l2.set_mode(READY_ALWAYS);
+    stall_expected = 1'b0;
+    wait_idle(phase, 20_000);
+  endtask
+
   task automatic test_resets();
+    reset_follow_state(0, 0);
+    reset_follow_state(1, 1);
     reset_mid_traffic(0);
     reset_mid_traffic(1);
     reset_mid_traffic(2);
@@ -935,6 +1044,12 @@ module bvh_encoder_tb;
     for (int i = 0; i < 48; i++) begin
       send(generator::enclosure_random(random_range(0, 40)));
     end
+
+    // Union compares decided by low fraction bits, every sign mix on each
+    // axis twice, so that consecutive treelets reach both lanes
+    for (int i = 0; i < 54; i++) begin
+      send(generator::union_low_bits(random_range(7, 20), i % 27));
+    end
     wait_idle("enclosure", 60_000);
     check_counters("enclosure", 1'b0);
   endtask
@@ -954,12 +1069,42 @@ module bvh_encoder_tb;
     end
   endtask
 
+  // A large treelet on the given lane alone, then with every lane enabled
+  // a second one, which must take the next lane while both are busy
+  task automatic round_robin(input int first_lane);
+    treelet      first;
+    treelet      second;
+    logic [31:0] value;
+    int          next_lane;
+    next_lane = (first_lane + 1) % lanes;
+    phase = $sformatf("round robin after lane %0d", first_lane);
+    reg_write(LANE_ENABLE, 32'h1 << first_lane);
+    first = generator::unshared_full();
+    send(first);
+    while (!first.started) begin
+      @(posedge core_clk);
+    end
+    reg_write(LANE_ENABLE, all_lanes);
+    second = generator::unshared_full();
+    send(second);
+    while (!second.started) begin
+      @(posedge core_clk);
+    end
+    reg_read(STATUS, value);
+    if (!value[next_lane]) begin
+      fail($sformatf("%s: STATUS 0x%0h, lane %0d idle while the second treelet streams in", phase, value, next_lane));
+    end
+    wait_idle(phase, 40_000);
+  endtask
+
   task automatic test_lane_enables();
     treelet          big;
     logic [31:0]     value;
     longint unsigned accepted_before;
 
-    // Register map at reset, read-only and unnamed addresses
+    // Register map at reset, read-only and unnamed addresses. The input
+    // hunts for a header after reset (interface 4.2).
+    reg_expect(STATUS, 32'h2_0000, "STATUS at reset");
     reg_expect(LANE_ENABLE, all_lanes, "LANE_ENABLE at reset");
     reg_expect(BLOCK_FORMAT, 32'h1, "BLOCK_FORMAT at reset");
     reg_expect(STALL_COUNT, 32'h0, "STALL_COUNT at reset");
@@ -986,6 +1131,10 @@ module bvh_encoder_tb;
       watch_lanes(32'h1 << lane, 6, $sformatf("lane %0d alone", lane));
       wait_idle("one lane", 40_000);
     end
+
+    // Round robin from the lane after the lane chosen last (spec 4)
+    round_robin(0);
+    round_robin(lanes - 1);
 
     // Enable changes during traffic
     reg_write(LANE_ENABLE, all_lanes);

@@ -744,6 +744,58 @@ package treelet_gen_pkg;
       return t;
     endfunction
 
+    // Magnitude of the given exponent and upper fraction, with random bits 0 to 7
+    static function logic [30:0] low_bits_magnitude(input int exponent, input logic [14:0] upper);
+      logic [7:0] low;
+      low = 8'(random32());
+      return {exponent[7:0], upper, low};
+    endfunction
+
+    // Leaf boxes whose minima, and whose maxima, differ only in fraction
+    // bits 0 to 7, so that the union compare decides on those bits alone.
+    // The sign mode of axis a is digit a of signs in base 3: 0 positive,
+    // 1 negative, 2 mixed (spec 7.1).
+    static function treelet union_low_bits(input int b, input int signs);
+      treelet      t;
+      int          sign_mode [3];
+      int          exponent [3];
+      logic [14:0] upper [3];
+      logic [14:0] upper_high [3];
+      bit          high_negative [3];
+      bit          negative;
+      logic [191:0] value;
+      t = new();
+      shape_random(t, b);
+      mix_externals(t, 12);
+      place_next(t);
+      complete(t, 1'b1);
+      for (int axis = 0; axis < 3; axis++) begin
+        sign_mode[axis]     = (signs / (axis == 0 ? 1 : axis == 1 ? 3 : 9)) % 3;
+        exponent[axis]      = random_range(100, 150);
+        upper[axis]         = 15'(random32());
+        upper_high[axis]    = 15'(random32());
+        high_negative[axis] = sign_mode[axis] == 1 && chance(50);
+      end
+      t.label = $sformatf("union low bits, signs %0d %0d %0d", sign_mode[0], sign_mode[1], sign_mode[2]);
+
+      // A negative maximum has a smaller magnitude than any negative minimum
+      foreach (t.external_node[e]) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          negative = sign_mode[axis] == 1 || (sign_mode[axis] == 2 && chance(50));
+          value[32*axis +: 32] = {negative, low_bits_magnitude(exponent[axis], upper[axis])};
+          if (high_negative[axis]) begin
+            value[96 + 32*axis +: 32] = {1'b1, low_bits_magnitude(exponent[axis] - 2, upper_high[axis])};
+          end else begin
+            value[96 + 32*axis +: 32] = {1'b0, low_bits_magnitude(exponent[axis] + 2, upper_high[axis])};
+          end
+        end
+        t.box[t.external_node[e]][t.external_side[e]] = value;
+      end
+      internal_boxes(t);
+      build_beats(t);
+      return t;
+    endfunction
+
     // ==========================================================================
     // Malformed treelets (spec 3.2)
     // ==========================================================================
