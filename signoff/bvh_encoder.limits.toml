@@ -86,3 +86,8 @@ load_ff = 10
 figure = "lane_beats_per_cycle"
 value = "bench_input_beats_per_cycle / bench_lanes"
 min = 0.245
+
+# Outline frozen at RTL freeze from the 56% starting utilization; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 80920
