@@ -624,6 +624,16 @@ The port budgets count from the mean clock arrival at the registers, and the
 registers on port paths lie within 33 ps of it, 5% of the B0 period. The
 tree is frozen after A0, so B0 keeps these arrivals.
 
+A placed trunk with one tap per tile, each lane's clock gate at its tap and
+a tree built below each tap, is not used. In trial T1 on the placed database
+of run R2 the tree builder balanced each tap net and each gated net alone.
+The trees behind the gates ended 39 to 145 ps below their gates, and the
+``core_clk`` registers arrived between 163.1 and 799.5 ps, 636 ps apart,
+with a worst setup slack of -268.8 ps before repair against -251.5 ps for
+the single tree. No port budget can be held with such a spread, and the
+single tree under its 25 ps bound meets the port register window and the
+clock slew limit (run record of the routed layouts, section 4).
+
 15. Scan
 ========
 
