@@ -158,3 +158,39 @@ bench run or flow step that covers it. Bench runs are named by their
        The stream still misses the rate, because the vertex scan compares
        one vertex per cycle and a split remainder is read again. It stays
        open as a recorded figure.
+   * - DR-14
+     - A full treelet of 32 unshared 4-triangle leaves that all split
+       brings 160 beats and needs about 512 field cycles, and the next
+       treelet's 128 triangle writes hold the triangle buffer's port, so a
+       packer that stops while the port is held falls below the lane rate.
+     - medium
+     - The leaf unit reads ahead far enough to keep the packer busy through
+       the 128 cycles of triangle writes, and the rate arithmetic of the
+       specification (section 11) counts them.
+     - ``unshared_rate``, held by a sign-off goal of 0.245 beats per cycle
+       per lane
+   * - DR-15
+     - The locked limits bind ``core_clk`` to 694.4 ps first, so a B0
+       sign-off that read the A0 constraints unchanged would pass every
+       locked timing bar at 694.4 ps.
+     - medium
+     - The B0 configuration times the functional mode at 666.6 ps and holds
+       ``period_ns`` to at most 0.6666 by a goal of its own.
+     - The period goal in the B0 sign-off report
+   * - DR-16
+     - With one vertex compared per cycle and a hand-off stage between the
+       scan and the packer, a lone one-triangle leaf takes 13 cycles from
+       its first triangle read to its last field, against 12.
+     - medium
+     - The latency counts every hand-off stage, and the specification
+       states the figure and derives the leaf queue depth from it.
+     - The leaf unit's latency bench (``make leaf-latency``) and an
+       assertion at 12 cycles in the RTL
+   * - DR-17
+     - The timing model writer counts a port's driving cell into its arcs,
+       so the top would read hold into the block about one BUFx4 delay
+       better than flat timing.
+     - medium
+     - The hand-off Liberty is written from constraints without
+       ``set_driving_cell``, one corner per session.
+     - ``make views``, which reads every view back
