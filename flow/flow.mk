@@ -173,10 +173,10 @@ gds: $(FINAL_DIR)/final.gds
 $(PLACE_DIR)/place.png: $(PLACE_DIR)/place.def $(FLOORPLAN_DIR)/outline.tcl flow/picture.tcl flow/tiles.tcl
 	env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PICTURE_DEF=$< PICTURE=$@ $(LAYOUT_TOOL) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
-# The documents show the routed layout with its signal wires, small enough
-# to keep the file small.
+# The documents show the routed layout without its wires, so that macros,
+# tiles, notch and pin groups stand out, small enough to keep the file small.
 doc/layout.png: $(FINAL_DIR)/final.def $(FLOORPLAN_DIR)/outline.tcl flow/picture.tcl flow/tiles.tcl
-	env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=700 PICTURE_ROUTES=1 \
+	env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=700 \
 	    $(LAYOUT_TOOL) flow/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1
 
 # Holds a DEF to the floorplan and scan targets.
