@@ -13,6 +13,11 @@ SYNTH       = gatesyn tools/synth.tcl
 # Floorplan, placement, clock tree, routing and ECO scripts
 PNR         = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 
+# Hand-off views of a routed database, at a thread count of their own so
+# that the flow's stages do not see a change
+VIEW_THREADS ?= 3
+VIEW_PNR    = laypnr -threads $(VIEW_THREADS) -no_splash -exit
+
 # Pictures and checks of a DEF in the open tools
 LAYOUT_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
