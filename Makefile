@@ -8,6 +8,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/gate.mk
 include flow/checks.mk
+include flow/views.mk
 
 CONFIG      := signoff/bvh_encoder.toml
 SIGNOFF_DIR := build/signoff
