@@ -111,3 +111,38 @@ endif
 .PHONY: views
 views: views-a0 views-b0
 
+# ----------------------------------------------------------------------------
+# Fault case of the read-back
+# ----------------------------------------------------------------------------
+# The checks must fail on A0's views with a pin left out of the abstract,
+# the slow model as the fast one, a model from constraints with port
+# drivers, a net left out of the slow parasitics, the shift constraints as
+# the functional ones, the logical netlist as the physical one and a GDS
+# cut short, which tests/cases/views_fault.tcl makes, and name each fault.
+VIEW_FAULT_DIR := $(VIEWS_DIR)/fault
+VIEW_FAULTS    := liberty_ss clock_to_output model_constraints_tt spef_ss sdc_func physical_cells_physical gds_read
+
+# $(1) log, $(2) check command
+must_fail = @if $(2) > $(1) 2>&1; then echo "views-fault: $(notdir $(1)) passed faulty views"; exit 1; fi
+
+.PHONY: views-fault
+views-fault: $(VIEWS_DIR)/a0/check.pass tests/cases/views_fault.tcl
+	rm -rf $(VIEW_FAULT_DIR)
+	tclsh tests/cases/views_fault.tcl $(VIEWS_DIR)/a0 $(VIEW_FAULT_DIR)
+	$(call must_fail,$(VIEW_FAULT_DIR)/check_abstract.log, \
+	    env VIEW_DIR=$(VIEW_FAULT_DIR) VIEW_REPORT_DIR=$(VIEW_FAULT_DIR)/reports $(LAYOUT_TOOL) flow/check_abstract.tcl)
+	$(call must_fail,$(VIEW_FAULT_DIR)/check_logical.log, \
+	    env VIEW_DIR=$(VIEW_FAULT_DIR) VIEW_REPORT_DIR=$(VIEW_FAULT_DIR)/reports NETLIST_KIND=logical \
+	    VIEW_PERIOD=$(A0_PERIOD) $(LAYOUT_TOOL) flow/check_netlist.tcl)
+	$(call must_fail,$(VIEW_FAULT_DIR)/check_physical.log, \
+	    env VIEW_DIR=$(VIEW_FAULT_DIR) VIEW_REPORT_DIR=$(VIEW_FAULT_DIR)/reports NETLIST_KIND=physical \
+	    VIEW_PERIOD=$(A0_PERIOD) $(LAYOUT_TOOL) flow/check_netlist.tcl)
+	$(call must_fail,$(VIEW_FAULT_DIR)/check_gds.log, \
+	    $(GDS_TOOL) -rd gds_file=$(VIEW_FAULT_DIR)/$(DESIGN).gds -rd top=$(DESIGN) \
+	    -rd outline_width=$(call outline_value,outline_width) -rd outline_height=$(call outline_value,outline_height) \
+	    -r flow/check_gds.py)
+	@grep -h "^FAIL" $(VIEW_FAULT_DIR)/check_*.log
+	@for check in $(VIEW_FAULTS); do \
+	    grep -q "^FAIL $$check:" $(VIEW_FAULT_DIR)/check_*.log || { echo "views-fault: no failure of $$check"; exit 1; }; \
+	done
+	@echo "views-fault: the checks failed as they must"
