@@ -14,14 +14,24 @@ Mandala-BVH node encoder: integration notes
 and 12 SRAM macros. One instance sits in each graphics processing cluster,
 beside the cluster's texture tag array, which takes the northeast corner of
 the block's bounding box. Signals route on M2 to M7 inside the block, and M8
-and M9 over it belong to the chip's power grid.
+and M9 over it belong to the chip's power grid. Two databases are handed
+over: A0 at 1.44 GHz and B0 at 1.5 GHz, which is A0 after timing ECO rounds
+(section 8).
+
+Figures in these notes come from the A0 database of run R4. The clock
+latencies and pin positions were read from it by ``make views``, which
+writes every view in section 9, and the other figures are those of the
+sign-off run on R4.
 
 2. Outline and pins
 ===================
 
+2.1 Outline
+-----------
+
 The outline is an L. The notch in the northeast corner holds no rows, cells,
 wires or grid on any layer, and the tag array abuts the block on both notch
-edges. The outline was frozen at RTL freeze and does not grow afterwards.
+edges. The outline was frozen at RTL freeze and is the same in A0 and B0.
 The table gives its figures in um, with the origin at the southwest corner.
 
 ==================== ====================
@@ -33,24 +43,39 @@ Notch                163.350 x 99.090
 Area of the L        64,733 um2
 ==================== ====================
 
-Every signal pin sits on the edge that faces the logic behind it. No pin is
-placed on the two edges that face the notch. The table lists the edges.
+The abstract's size is the bounding box, because the kit's technology LEF
+defines no overlap layer that could give it the L. The abstract therefore
+holds no obstruction in the notch on any layer beyond the rails on the
+notch edges, which straddle them by less than 0.108 um as at the die edge.
+The chip's placer must let the tag array overlap the bounding box there.
 
-======================= ======================================== ==========
-Edge                    Ports                                    Layers
-======================= ======================================== ==========
-West                    ``bu_valid``, ``bu_ready``, ``bu_last``, M4, M6
-                        ``bu_data``
-South                   ``l2_valid``, ``l2_ready``, ``l2_addr``, M5, M7
-                        ``l2_data``
-North, west of notch    ``reg_*``, ``core_clk``, ``core_rst_n``, M5, M7
-                        ``scan_en``, ``scan_in``, ``scan_out``
-======================= ======================================== ==========
+2.2 Pins by edge and layer
+--------------------------
 
-The build-unit pins lie within half a tile of the boundary between the north
-and south rows of tiles, and the L2 pins under the output tile in the middle
-of the south edge. The ports and their protocols are given in the interface
-document.
+Every signal pin sits on the edge that faces the logic behind it, and the
+two edges that face the notch carry none. The table groups the pins as the
+database places them, with the span of their centres along the edge
+(``reports/pins.rpt`` of the views lists every bit).
+
+==================== ====== ===== ========== ==========================
+Ports                Edge   Bits  Layers     Span along the edge (um)
+==================== ====== ===== ========== ==========================
+``bu_*``             west   515   M4, M6     y = 74.6 to 152.3
+``l2_*``             south  556   M5, M7     x = 100.0 to 169.4
+``reg_*``            north  77    M5, M7     x = 105.5 to 124.7
+``core_clk``         north  1     M5         x = 99.2
+``reg_clk``          north  1     M5         x = 107.7
+``core_rst_n``       north  1     M7         x = 65.4
+``reg_rst_n``        north  1     M5         x = 110.1
+``scan_en``          north  1     M5         x = 135.6
+``scan_in``          north  16    M5, M7     x = 4.1 to 4.9
+``scan_out``         north  16    M5, M7     x = 162.4 to 167.2
+==================== ====== ===== ========== ==========================
+
+Write data bits 3 to 31 of the register port, which no register reads,
+lie outside that span. The pin placer put them at the two ends of the
+north edge west of the notch, at x = 5.0 to 6.0 and 168.9 to 169.4 um.
+The ports and their protocols are given in the interface document.
 
 3. Power
 ========
@@ -59,19 +84,21 @@ document.
 ---------------
 
 The block has one supply, VDD, and its ground VSS. Both are pins on M7
-only, as vertical straps that cross the block from its south edge to its
-north edge, or to the notch in the arm east of it. The table gives the
-straps.
+only, as vertical straps from the south edge to the north edge, or to the
+notch in the arm east of it. The table gives the straps as the abstract
+holds them.
 
-============== ================================
+============== ================================================
 Figure         Value
-============== ================================
+============== ================================================
 Layer          M7, vertical
 Width          0.544 um
 Pitch          21.6 um for each net
-VSS centres    x = 2.0 + 21.6 k um
-VDD centres    x = 2.8 + 21.6 k um
-============== ================================
+VSS centres    x = 2.0 + 21.6 k um, k = 0 to 15
+VDD centres    x = 2.8 + 21.6 k um, k = 0 to 15
+Length         full height for k = 0 to 7, up to the notch at
+               y = 141.2 um for k = 8 to 15
+============== ================================================
 
 Below M7 the block's own grid has straps on M5 and M6, rails on M1 and
 followpins on M2. Each SRAM's M4 supply bars join the M5 straps that cross
@@ -80,11 +107,11 @@ it.
 3.2 Feed points
 ---------------
 
-The chip feeds the block from horizontal M8 straps that cross the M7 straps,
-with vias at every crossing of the same net. The block's IR drop was
-analysed for the M8 straps below, in the block's coordinates. If the chip's
-straps fall elsewhere, the drop must be analysed again with the chip's
-positions.
+The chip feeds the block from horizontal M8 straps that cross the M7
+straps, with vias at every crossing of the same net. The block's IR drop
+was analysed for the M8 straps below, in the block's coordinates. The
+sign-off configuration's power sources are these crossings, which
+``flow/feed_points.tcl`` generates from the grid (``make feed-points``).
 
 ============== ================================
 Figure         Value
@@ -93,35 +120,39 @@ Layer          M8, horizontal
 Pitch          21.6 um for each net
 VDD centres    y = 5.4 + 21.6 k um
 VSS centres    y = 16.2 + 21.6 k um
+Feed points    144 on VDD, 136 on VSS
 ============== ================================
 
-On the frozen outline this gives 144 feed points on VDD and 136 on VSS.
-The sign-off configuration lists them. They are generated from the grid and
-must be generated again whenever the grid or the assumed straps change.
+If the chip's straps fall elsewhere, the feed points must be generated
+again at the chip's positions and the drop analysed again.
 
 3.3 IR drop
 -----------
 
-The specification allows a static drop of 2% per rail. The drops of the
-block and of the chip add, so the block's measured drop from the feed points
-is its share, and the chip's grid from its bumps to the M8 straps must keep
-within the rest. Each SRAM is counted as 2.5 mW, and the power run reads
-copies of the macros' timing views without their own internal and leakage
-power, so that no SRAM is counted twice. The table gives the figures of
-run R4, which is not signed off.
+The specification allows a static drop of 2% per rail. In a hierarchy the
+drops of the levels add, so the limit is shared. The block's share is its
+measured drop from the feed points, and the chip's grid from its bumps to
+the M8 straps must keep within the rest. Each SRAM is counted as 2.5 mW,
+and the power run reads copies of the macros' timing views without their
+own internal and leakage power, so that no SRAM is counted twice. The table
+gives the figures of the sign-off run on R4, at TT.
 
-============================ ================
-Figure                       Value
-============================ ================
-Block power                  95.2 mW
-SRAM power, 12 macros        30 mW
-Static drop on VDD           1.39%
-Static drop on VSS           1.43%
-Share left to the chip       0.57%
-============================ ================
+============================ ============ ============
+Figure                       VDD          VSS
+============================ ============ ============
+Limit per rail               2%           2%
+Block's drop, its share      1.39%        1.43%
+Left to the chip             0.61%        0.57%
+============================ ============ ============
+
+The drops are of the 0.7 V supply, 9.7 mV on VDD and 10.0 mV on VSS. The
+block draws 95.2 mW in that run, about 30 mW of it in the 12 SRAMs.
 
 4. Clocks
 =========
+
+4.1 Periods
+-----------
 
 Both clocks enter on the north edge and are asynchronous to each other. The
 table gives their periods in each mode.
@@ -134,63 +165,198 @@ core_clk     694.4 ps (A0),      10 ns        everything but the register port
 reg_clk      4 ns                10 ns        register port
 ============ =================== ============ ===================================
 
-Port budgets are counted from the mean clock arrival at the block's port
-registers, so the chip must know the block's insertion delay to balance its
-own clock to the neighbours. The table gives the mean arrival at the
-registers in run R4, with the largest distance of a port register from it.
+4.2 Clock latency
+-----------------
 
-============ ============== ============== =======================
-Clock        Latency, SS    Latency, FF    Port register spread
-============ ============== ============== =======================
-core_clk     419 ps         248 ps         16.3 ps
-reg_clk      161 ps         95 ps          3.2 ps
-============ ============== ============== =======================
+The port budgets count from the mean clock arrival at the block's
+registers, so the chip must clock its own registers on the block's port
+paths that much after the edge at the block's clock pin. The table gives
+the latency from an ideal edge at the pin, measured by ``make views`` on
+the A0 database of R4 with one corner loaded in each session and the
+parasitics extracted from the routed layout. The mean is taken over the
+registers, the earliest and latest arrivals over every clock pin with the
+5% derates, and the last column gives the Liberty models' clock-tree delay
+at an ideal edge, early and late.
 
-The time left outside the block on each port is given below. The budgets
-assume that ``BUFx4_ASAP7_75t_R`` drives each input and that each output
-carries 10 fF, in both modes.
+========= ====== ========== ========== ========== ==================
+Clock     Corner Mean (ps)  Earliest   Latest     Model, early/late
+========= ====== ========== ========== ========== ==================
+core_clk  SS     405.5      346.2      460.1      364.4 / 438.2
+core_clk  TT     299.5      255.0      338.4      268.4 / 322.3
+core_clk  FF     238.8      202.7      271.4      213.4 / 258.4
+reg_clk   SS     154.0      141.0      167.6      148.4 / 159.6
+reg_clk   TT     114.3      104.6      124.5      110.1 / 118.6
+reg_clk   FF     91.4       83.5       100.2      87.9 / 95.5
+========= ====== ========== ========== ========== ==================
 
-============== ===== ====================== ======================
-Ports          Mode  Input                  Output
-============== ===== ====================== ======================
-``bu_*``       func  45% of the period      45% of the period
-``l2_*``       func  50% of the period      50% of the period
-``reg_*``      func  1.6 ns                 1.6 ns
-``scan_*``     shift 40% of the period      40% of the period
-============== ===== ====================== ======================
+The earliest ``core_clk`` pins are SRAM clock pins on their early branches.
+At TT and FF the latest is the clock pin of a staging FIFO SRAM. Sign-off
+drives the clock pin through the ``BUFx4_ASAP7_75t_R`` of the constraints
+and extracts the layout on its own, and read a mean ``core_clk`` arrival of
+418.5, 309.7 and 247.6 ps at SS, TT and FF in R4. The port registers lie
+within 16.3 ps of the mean in that run, against 33 ps, 5% of the B0
+period. The clock tree is frozen for B0, and B0's own latencies are given
+in the ECO's run record.
 
-The resets ``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low,
-and synchronized inside the block. Their minimum lengths are given in the
-specification, section 10.2.
+4.3 Port budgets
+----------------
 
-5. Test
+The table gives the time left outside the block on each port, counted from
+the mean arrival of section 4.2, in ps. The early delay is 0 on every port.
+The constraints assume that ``BUFx4_ASAP7_75t_R`` drives each input and
+that each output carries 10 fF, in both modes.
+
+============================= ===== ========== ========== ========== ==========
+Ports                         Mode  Input A0   Output A0  Input B0   Output B0
+============================= ===== ========== ========== ========== ==========
+``bu_*``                      func  312.5      312.5      300.0      300.0
+``l2_*``                      func  347.2      347.2      333.3      333.3
+``reg_*``                     func  1,600      1,600      1,600      1,600
+``scan_en``, chains 0 to 14   func  312.5      347.2      300.0      333.3
+chain 15                      func  1,800      2,000      1,800      2,000
+every port                    shift 4,000      4,000      4,000      4,000
+============================= ===== ========== ========== ========== ==========
+
+The ``bu_*`` budgets are 45% of the core period, the ``l2_*`` budgets 50%,
+and the shift budgets 40% of the 10 ns shift period. Chain 15 runs on
+``reg_clk``.
+
+5. Resets
+=========
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the
+pins. Each enters through its own synchronizer and reaches the flops as a
+synchronous reset, so its clock must run while it is low. The table gives
+the minimum low time from the specification, section 10.2.
+
+============ ============================================== =================
+Reset        Minimum low time, with its clocks running      Clears
+============ ============================================== =================
+core_rst_n   16 ``core_clk`` cycles                         lanes, input,
+                                                            output and
+                                                            registers
+reg_rst_n    8 ``reg_clk`` cycles and 16 ``core_clk``       register port
+             cycles
+============ ============================================== =================
+
+When both resets start together, as at power-up, ``core_rst_n`` must rise
+no earlier than ``reg_rst_n``. Either reset may also be applied alone at
+any time. While ``core_rst_n`` is in effect ``bu_ready`` and ``l2_valid``
+are low. At power-up the outputs take any value until the reset reaches
+the flops, so the L2 side must ignore them until ``core_rst_n`` rises. A
+treelet may start in the first ``core_clk`` cycle after the core reset
+ends, and a register access in the first ``reg_clk`` cycle after the
+register reset ends.
+
+6. Test
 =======
 
 The block has full scan in 16 chains between ``scan_in[N]`` and
-``scan_out[N]``, shifted with ``scan_en`` at 1. Chains 0 to 14 hold the
-``core_clk`` flops, balanced within 5% in length, and chain 15 holds the
-``reg_clk`` flops. Each chain's output is the inverted output of its last
-flop, because the scan flops have only an inverted output.
+``scan_out[N]``, shifted with ``scan_en`` at 1, which also opens every
+clock gate. Both clocks shift at 100 MHz. The table gives the chains.
 
-6. Hand-off views
+=========== ============ ====================================
+Chains      Clock        Flops in each chain
+=========== ============ ====================================
+0 to 14     core_clk     1,939 or 1,940
+15          reg_clk      72
+=========== ============ ====================================
+
+No chain changes clock, and no chain ends on the first stage of a
+synchronizer. Each chain's output is the inverted output of its last flop,
+because the scan flops have only an inverted output, so a chain of L flops
+returns its input L shift clocks later, inverted L times.
+
+7. Estimates
+============
+
+The SRAMs have one typical timing view, which every corner reads with a 10%
+derate. The figures below rest on it and are estimates.
+
+* The block's own slack at SS and FF on paths into and out of the SRAMs,
+  and the models' minimum period, which covers those paths.
+* The SRAM clock pins' arrivals in section 4.2, since their buffers drive
+  the pin capacitance of that view.
+
+The port arcs of the Liberty models start and end at registers beside the
+pins and cross no SRAM, and the register latencies of section 4.2 do not
+depend on the SRAM views. The IR drop counts each SRAM as 2.5 mW rather
+than with its view's power.
+
+8. A0 and B0
+============
+
+B0 is A0's routed database after timing ECO rounds that resize cells, swap
+flavours and add buffers, and move cells only where legalization places a
+resized one. The outline, pins, supply grid, feed points, macros,
+registers, scan chains and clock tree are frozen. The table gives what
+differs for the chip.
+
+==================== ====================== ==============================
+Item                 A0                     B0
+==================== ====================== ==============================
+core_clk period      694.4 ps               666.6 ps
+``bu_*`` budgets     312.5 ps               300.0 ps
+``l2_*`` budgets     347.2 ps               333.3 ps
+Netlist and wiring   run R4                 A0 with the ECO's changes
+==================== ====================== ==============================
+
+B0's changed-instance count, SLVT share, clock latency and IR drop are
+given in the ECO's run record.
+
+9. Hand-off views
 =================
 
-The chip receives the views below, each made from the signed-off routed
-database. The flow writes the GDS, the netlist and the constraints so far.
-The LEF, the Liberty views and the SPEF files are not built yet.
+``make views`` builds the views of both databases into ``build/views/a0``
+and ``build/views/b0``. A0 comes from the final database of the flow and B0
+from the last ECO round under ``build/bvh_encoder_b0``, or from the folder
+that ``B0_DIR`` names, at the 666.6 ps period. The views are built, never
+committed. The table lists them.
 
-============== ===================================================
-View           Content
-============== ===================================================
-GDS            Layout of the block, with each SRAM as an empty cell
-               that the chip fills with the macro's own layout
-LEF            Abstract with the outline, the pins and the M7
-               supply straps
-Liberty        Timing view at SS, TT and FF, one corner a file
-Netlist        Verilog of the final netlist with scan
-SPEF           Parasitics of the routed block at each corner
-SDC            Constraints of the ``func`` and ``shift`` modes
-============== ===================================================
+============== ============================== =====================================
+View           Files                          Content
+============== ============================== =====================================
+GDS            ``bvh_encoder.gds``            layout of the block, with each SRAM
+                                              as an empty cell that the chip fills
+                                              with the macro's own layout
+LEF            ``bvh_encoder.lef``            abstract with the bounding box, the
+                                              pins and the M7 supply pins, M1 to
+                                              M7 closed over the L with the
+                                              block's own shapes in a 1 um band
+                                              along the outline, and the notch,
+                                              M8 and M9 free
+Liberty        ``bvh_encoder_ss.lib``,        timing model of each corner
+               ``_tt.lib``, ``_ff.lib``
+Netlist        ``bvh_encoder.v``,             final netlist with scan, without and
+               ``bvh_encoder.phys.v``         with fill, decap, taps and supply
+                                              connections
+SPEF           ``bvh_encoder_ss.spef``,       parasitics of the routed block
+               ``_tt.spef``, ``_ff.spef``
+SDC            ``bvh_encoder_func.sdc``,      flat constraints of each mode with
+               ``bvh_encoder_shift.sdc``      the clock tree built
+============== ============================== =====================================
 
-The timing views carry the SRAMs' typical-only timing with its 10% derate,
-so every figure that rests on it is an estimate.
+Each Liberty model is written in a session that loads only its own corner,
+with the parasitics extracted from the routed layout, and from the
+functional constraints without ``set_driving_cell``. With several corners
+loaded, a model can carry the slow clock-to-output at the fast corner, and a
+driver counted into the arcs makes hold at the top look better than flat
+timing. The kit has one set of extraction rules, so the three SPEF files
+hold the same resistance and capacitance. The SDC files keep the block's
+port drivers and loads, and name the register nearest the mean clock
+arrival as the reference of every port delay.
+
+Every view is read back once, and a view that fails to load fails the
+target. The LEF and the three models are read in a fresh session, their
+pins are compared, and a wrapper around the model is timed at each corner,
+where clock-to-output must rise from FF through TT to SS. Both netlists are
+linked against the kit's views, each SPEF is read under its own name on the
+logical netlist with every loaded net annotated, both SDC files are read
+with the expected periods, and KLayout reads the GDS with ``bvh_encoder``
+as its only top cell. ``make views-fault`` plants one fault in each kind of
+view and requires each check to fail.
+
+On A0, ``make views-a0`` took 3 minutes 12 seconds at 3 threads, the
+read-back of the logical netlist with its three SPEF files 71 seconds of
+it. A trial of the B0 target pointed at the A0 database took 3 minutes 10
+seconds. B0's own views are not built yet.
