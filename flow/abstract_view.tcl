@@ -13,8 +13,7 @@ proc um {value} { format %.3f [ord::dbu_to_microns $value] }
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-# The physical netlist keeps every cell and the supply connections, for LVS at
-# the top. The logical one leaves out the cells that have no signal pin.
+# Physical netlist with supplies, then the logical one
 write_verilog -include_pwr_gnd $view_dir/$top.phys.v
 
 set physical_counts {}
@@ -36,7 +35,6 @@ close $report
 # ----------------------------------------------------------------------------
 # The notch belongs to the neighbouring block, so its obstructions, which
 # cover every layer, are left out of the abstract. The database is not saved.
-set notch [list $notch_x $notch_y $outline_width $outline_height]
 set removed 0
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]

@@ -120,7 +120,7 @@ foreach corner $view_corners {
     verdict liberty_$corner $faults "[dict size $lib_ports] pins, as in the LEF"
 }
 
-# Each model must come from constraints without port drivers.
+# Constraints of each model
 foreach corner $view_corners {
     set faults {}
     set path $report_dir/model_$corner.sdc

@@ -71,7 +71,7 @@ dict for {name flag} $expected {
 if {![dict size $expected]} { lappend faults "no pin in $report_dir/pins.rpt" }
 verdict netlist_$kind $faults "linked, [dict size $found] signal ports as in the database"
 
-# Physical cells appear in the physical netlist alone, all of them.
+# Fill, decap and taps
 set file [open $report_dir/physical_cells.rpt]
 set expected 0
 foreach line [split [read $file] \n] {

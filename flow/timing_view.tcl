@@ -30,8 +30,7 @@ write_timing_model -library_name ${top}_$view_corner $view_dir/${top}_$view_corn
 # ----------------------------------------------------------------------------
 # Clock latency
 # ----------------------------------------------------------------------------
-# The mean is taken over the registers, which the port budgets count from.
-# The range covers every clock pin, the SRAMs' early branches included.
+# Mean over the registers, range over every clock pin
 set report [open $report_dir/clock_latency_$view_corner.rpt w]
 puts $report [format "%-8s %-6s %12s" clock corner mean_ps]
 foreach clock {core_clk reg_clk} {

@@ -58,7 +58,7 @@ $(VIEWS_DIR)/$(1)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(1)/inputs.sha256
 	$$(call run_stage,$(1) $$* constraints,$$($(1)_LOG_DIR)/constraints_$$*.log, \
 	    env $$($(1)_VIEW_ENV) VIEW_MODE=$$* SDC_FILE=constraints/$$*.sdc $(VIEW_PNR) flow/constraint_view.tcl)
 
-# The timing models read the functional constraints without port drivers.
+# Functional constraints without port drivers
 $(VIEWS_DIR)/$(1)/reports/model.sdc: $(SDC_FUNC) flow/model_constraints.tcl
 	@mkdir -p $$(@D)
 	tclsh flow/model_constraints.tcl $$< $$@
@@ -69,7 +69,7 @@ $(VIEWS_DIR)/$(1)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(1)/$(DESIGN)_%.spef $(VIEWS_DIR
 	$$(call run_stage,$(1) $$* timing model,$$($(1)_LOG_DIR)/timing_$$*.log, \
 	    env $$($(1)_VIEW_ENV) VIEW_CORNER=$$* SDC_FILE=$$($(1)_REPORT_DIR)/model.sdc $(VIEW_PNR) flow/timing_view.tcl)
 
-# Every view is read back once, and a view that does not load fails.
+# Read-back of every view
 $(VIEWS_DIR)/$(1)/check.pass: $$($(1)_VIEWS) $(CHECK_SCRIPTS)
 	@rm -f $$@
 	$$(call view_checks,$(1),$$($(1)_VIEW_DIR),$$($(1)_REPORT_DIR),$$($(1)_LOG_DIR),$(4))

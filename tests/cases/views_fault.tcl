@@ -20,7 +20,7 @@ proc write_text {path text} {
     close $file
 }
 
-# Unchanged views are links to the good ones.
+# Unchanged views as links
 foreach name [list $top.v ${top}_ss.lib ${top}_tt.lib ${top}_shift.sdc \
         ${top}_tt.spef ${top}_ff.spef reports/pins.rpt reports/physical_cells.rpt \
         reports/model_ss.sdc reports/model_ff.sdc] {
@@ -36,8 +36,7 @@ if {$start < 0 || $end < 0} { error "views_fault: no pin l2_valid in the abstrac
 write_text $target/$top.lef [string replace $text $start [expr {$end + [string length "  END l2_valid\n"] - 1}]]
 puts "fault: l2_valid left out of $top.lef"
 
-# The fast model carries the slow corner's arcs, as a model written with
-# several corners loaded can.
+# The slow model as the fast one
 set text [read_text $source/${top}_ss.lib]
 write_text $target/${top}_ff.lib [string map [list "library (${top}_ss)" "library (${top}_ff)"] $text]
 puts "fault: ${top}_ff.lib is the slow model"
