@@ -356,7 +356,7 @@ with the expected periods, and KLayout reads the GDS with ``bvh_encoder``
 as its only top cell. ``make views-fault`` plants one fault in each kind of
 view and requires each check to fail.
 
-On A0, ``make views-a0`` took 3 minutes 12 seconds at 3 threads, the
-read-back of the logical netlist with its three SPEF files 71 seconds of
-it. A trial of the B0 target pointed at the A0 database took 3 minutes 10
-seconds. B0's own views are not built yet.
+At 3 threads the steps of A0 took 205 seconds in all, the read-back of the
+logical netlist with its three SPEF files 81 seconds of it. ``make views``
+with the B0 target pointed at the A0 database built both sets in 6 minutes
+41 seconds. B0's own views are not built yet.

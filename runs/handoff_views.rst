@@ -11,40 +11,36 @@ Run record: hand-off views of R4
 =======
 
 The views were built from the routed A0 database of run R4 with 3 threads.
-The B0 target was tried on the same database,
-since no ECO round existed yet, so its views carry the 666.6 ps period on
-A0's layout. The table gives the runs.
+The B0 target was pointed at the same database, since no ECO round existed
+yet, so its views carry the 666.6 ps period on A0's layout. The table gives
+the runs, with the scripts as committed.
 
 ====== ===================================================== ========================
 Run    Command                                               Result
 ====== ===================================================== ========================
-V1     ``make views-a0``                                     every read-back check
-                                                             passed, 3 min 12 s
-V2     ``make views-b0 B0_DIR=build/bvh_encoder/final``      every read-back check
-                                                             passed, 3 min 10 s
-V3     ``make views-fault``                                  all seven faults named,
-                                                             1 min 42 s
+V1     ``make views B0_DIR=build/bvh_encoder/final``         A0 and B0 views, every
+                                                             read-back check passed,
+                                                             6 min 41 s
+V2     ``make views-fault``                                  all seven faults named,
+                                                             1 min 51 s
 ====== ===================================================== ========================
 
-V1 and V2 ran before a last change to a comment and an unused variable of
-the abstract script. ``make views`` then rebuilt both sets with the
-committed scripts in 6 min 54 s, with every check passing again. The steps
-of A0 in that rebuild, each in a session of its own, took the times below,
-from the ``.time`` file of each log.
+The steps of A0 in V1, each in a session of its own, took the times below,
+205 s in all, from the ``.time`` file of each log. B0's took 193 s.
 
 =============================== ========== ===========
 Step                            Wall (s)   Peak (GB)
 =============================== ========== ===========
 Abstract, netlists, pin list    3.9        0.9
-Constraints of func             9.1        1.5
-Constraints of shift            10.8       1.5
-Timing model at SS              22.9       1.4
-Timing model at TT              20.9       1.4
-Timing model at FF              20.5       1.4
+Constraints of func             10.8       1.5
+Constraints of shift            11.2       1.5
+Timing model at SS              24.1       1.4
+Timing model at TT              22.0       1.4
+Timing model at FF              25.8       1.4
 Abstract and models read-back   1.6        0.1
-Logical netlist and SPEF        82.4       2.0
-Physical netlist                23.9       1.0
-GDS                             7.6        0.7
+Logical netlist and SPEF        80.8       2.0
+Physical netlist                17.7       1.0
+GDS                             7.4        0.7
 =============================== ========== ===========
 
 2. Abstract
@@ -80,17 +76,17 @@ TT     354.3          462.6
 SS     485.0          634.6
 ====== ============== ============
 
-The SS model's minimum period is 692.8 ps, within A0's 694.4. The same
-figure in V2 shows that A0's layout does not meet B0's 666.6 ps before the
-ECO.
+The SS model's minimum period is 692.8 ps, within A0's 694.4. B0's trial
+model gives the same figure, since A0's layout does not meet B0's 666.6 ps
+before the ECO.
 
 4. Clock latency
 ================
 
 The latencies of the integration notes, section 4.2, come from V1. Sign-off
 read a mean ``core_clk`` arrival 9 to 13 ps later in R4. A session like
-V1's with the constraints' ``BUFx4_ASAP7_75t_R`` on the clock pin read
-411.9 ps at SS and 241.7 ps at FF against 405.5 and 238.8 ps without it,
+those of V1, with the constraints' ``BUFx4_ASAP7_75t_R`` on the clock pin,
+read 411.9 ps at SS and 241.7 ps at FF against 405.5 and 238.8 ps without it,
 so the driver accounts for half of the difference at SS and a third at FF.
 The rest lies between sign-off's own extraction and timing and the views'.
 
