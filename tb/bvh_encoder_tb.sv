@@ -1225,14 +1225,23 @@ module bvh_encoder_tb;
   // Test: unshared leaves
   // ==========================================================================
 
+  // Treelets of 32 nodes with 32 unshared four-triangle leaves that all
+  // split and one link, back to back with bu_valid and l2_ready high. The
+  // rate runs from the ninth treelet's header to the last accepted beat, so
+  // 108 treelets give the 100 that the window must cover.
   task automatic test_unshared_rate();
-    int  count;
-    real rate;
+    int     count;
+    real    rate;
+    treelet t;
     if (!$value$plusargs("treelets=%d", count)) begin
-      count = 44;
+      count = 108;
     end
     for (int i = 0; i < count; i++) begin
-      send(generator::unshared_full());
+      t = generator::unshared_full();
+      if (!generator::unshared_as_defined(t)) begin
+        fail($sformatf("bench: %s is not a treelet of the unshared stream", t.describe()));
+      end
+      send(t);
     end
     wait_idle("unshared", 400_000);
     rate = scoreboard_pkg::input_rate(8);

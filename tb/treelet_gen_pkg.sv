@@ -29,6 +29,7 @@ package treelet_gen_pkg;
   localparam int DELTA_MEDIUM = 1;
   localparam int DELTA_WIDE   = 2;
   localparam int DELTA_MIXED  = 3;
+  localparam int DELTA_FULL   = 4;
 
   int unsigned     next_treelet_id = 1;
   longint unsigned next_primitive  = 1;
@@ -321,6 +322,51 @@ package treelet_gen_pkg;
       return value;
     endfunction
 
+    // Vertices whose bit patterns differ pairwise by at least 2^21 - 2^16
+    // on every axis, so that every delta of the leaf, from any base, needs
+    // 32 bits (spec 8.1). Magnitudes stay in [1, 16).
+    static function void spread_vertices(input int vertex_total, output logic [95:0] vertex [12]);
+      int          order [12];
+      int          pick;
+      int          swap;
+      logic [31:0] start;
+      logic [31:0] value;
+      for (int axis = 0; axis < 3; axis++) begin
+        for (int v = 0; v < 12; v++) begin
+          order[v] = v;
+        end
+        for (int v = 11; v > 0; v--) begin
+          pick = random_range(0, v);
+          swap = order[v];
+          order[v] = order[pick];
+          order[pick] = swap;
+        end
+        start = 32'h3f80_0000 + (random32() & 32'h007f_ffff);
+        for (int v = 0; v < vertex_total; v++) begin
+          value = start + (32'(order[v]) << 21) + (random32() & 32'h0000_ffff);
+          value[31] = chance(50);
+          vertex[v][32*axis +: 32] = value;
+        end
+      end
+    endfunction
+
+    // True when every pair of the given vertices differs on every axis by a
+    // delta that needs 32 bits
+    static function bit deltas_full(input logic [95:0] vertex [$]);
+      logic [31:0] delta;
+      foreach (vertex[u]) begin
+        for (int v = u + 1; v < vertex.size(); v++) begin
+          for (int axis = 0; axis < 3; axis++) begin
+            delta = vertex[v][32*axis +: 32] - vertex[u][32*axis +: 32];
+            if ({{16{delta[15]}}, delta[15:0]} == delta) begin
+              return 1'b0;
+            end
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // Triangles of one leaf, written from index first
     static function void make_leaf_triangles(input treelet t, input int first, input int count,
                                                 input geometry_t geometry, input int delta);
@@ -329,26 +375,30 @@ package treelet_gen_pkg;
       int          axis_class [3];
       bit          unique_vertex;
       vertex_total = (geometry == GEOMETRY_STRIP) ? count + 2 : 3 * count;
-      for (int axis = 0; axis < 3; axis++) begin
-        axis_class[axis] = pick_delta_class(delta);
-        vertex[0][32*axis +: 32] = random_coordinate(60.0);
-      end
-      for (int v = 1; v < vertex_total; v++) begin
-        for (int attempt = 0; attempt < 16; attempt++) begin
-          for (int axis = 0; axis < 3; axis++) begin
-            vertex[v][32*axis +: 32] = near_coordinate(vertex[0][32*axis +: 32], axis_class[axis]);
-          end
-          unique_vertex = 1'b1;
-          for (int u = 0; u < v; u++) begin
-            if (vertex[u] == vertex[v]) begin
-              unique_vertex = 1'b0;
+      if (delta == DELTA_FULL) begin
+        spread_vertices(vertex_total, vertex);
+      end else begin
+        for (int axis = 0; axis < 3; axis++) begin
+          axis_class[axis] = pick_delta_class(delta);
+          vertex[0][32*axis +: 32] = random_coordinate(60.0);
+        end
+        for (int v = 1; v < vertex_total; v++) begin
+          for (int attempt = 0; attempt < 16; attempt++) begin
+            for (int axis = 0; axis < 3; axis++) begin
+              vertex[v][32*axis +: 32] = near_coordinate(vertex[0][32*axis +: 32], axis_class[axis]);
             end
-          end
-          if (unique_vertex) begin
-            break;
-          end
-          if (attempt == 15) begin
-            vertex[v][31:0] = vertex[v][31:0] + 32'(v);
+            unique_vertex = 1'b1;
+            for (int u = 0; u < v; u++) begin
+              if (vertex[u] == vertex[v]) begin
+                unique_vertex = 1'b0;
+              end
+            end
+            if (unique_vertex) begin
+              break;
+            end
+            if (attempt == 15) begin
+              vertex[v][31:0] = vertex[v][31:0] + 32'(v);
+            end
           end
         end
       end
@@ -677,11 +727,46 @@ package treelet_gen_pkg;
         t.external_count[e]    = 4;
         t.external_target[e]   = random_target();
         t.external_geometry[e] = GEOMETRY_UNSHARED;
-        t.external_delta[e]    = DELTA_WIDE;
+        t.external_delta[e]    = DELTA_FULL;
       end
       place_next(t);
       complete(t, 1'b1);
       return t;
+    endfunction
+
+    // The unshared stream's treelet as defined for the unshared_rate run:
+    // 32 nodes, one link, 32 leaves of four triangles without a shared
+    // vertex, and 32-bit deltas between any two vertices of a leaf on every
+    // axis, so that every leaf splits
+    static function bit unshared_as_defined(input treelet t);
+      logic [95:0] vertex [$];
+      int          links;
+      int          leaves;
+      if (t.nodes != 32 || t.triangles != 128 || t.external_node.size() != 33) begin
+        return 1'b0;
+      end
+      links  = 0;
+      leaves = 0;
+      foreach (t.external_node[e]) begin
+        if (t.external_link[e]) begin
+          links++;
+          continue;
+        end
+        leaves++;
+        if (t.external_count[e] != 4) begin
+          return 1'b0;
+        end
+        vertex.delete();
+        for (int j = t.external_first[e]; j < t.external_first[e] + 4; j++) begin
+          for (int v = 0; v < 3; v++) begin
+            vertex.push_back(t.triangle[j][96*v +: 96]);
+          end
+        end
+        if (!deltas_full(vertex)) begin
+          return 1'b0;
+        end
+      end
+      return links == 1 && leaves == 32;
     endfunction
 
     // One leaf of 1 to 4 triangles per entry of codes, each with the per-axis
