@@ -437,19 +437,61 @@ module bvh_encoder_tb;
     return at_address(random_range(1, 4), node_base, leaf_base, 12, "scattered bases");
   endfunction
 
-  task automatic test_l2_backpressure();
-    int          first;
-    real         reference_rate;
-    real         recovered_rate;
-    logic [31:0] value;
-    int          polls;
+  // L2 beats of a measured batch, by cycle
+  bit              l2_recording = 1'b0;
+  longint unsigned l2_move_cycle [$];
 
-    // Reference rate with L2 ready
-    first = scoreboard_pkg::header_cycle.size();
-    for (int i = 0; i < 28; i++) begin
-      send(generator::random_mix());
+  always @(posedge core_clk) begin
+    if (l2_recording && l2_valid === 1'b1 && l2_ready === 1'b1) begin
+      l2_move_cycle.push_back(core_cycle);
     end
-    wait_idle("reference", 100_000);
+  end
+
+  // One batch from an empty encoder, with its L2 beats as cycles after its
+  // first header
+  task automatic measured_batch(input treelet batch [$], input string what, output int first,
+                                output longint unsigned offsets [$]);
+    first = scoreboard_pkg::header_cycle.size();
+    l2_move_cycle.delete();
+    l2_recording = 1'b1;
+    foreach (batch[i]) begin
+      send(batch[i]);
+    end
+    wait_idle(what, 100_000);
+    l2_recording = 1'b0;
+    offsets.delete();
+    foreach (l2_move_cycle[i]) begin
+      offsets.push_back(l2_move_cycle[i] - scoreboard_pkg::header_cycle[first]);
+    end
+  endtask
+
+  // Lane 0 becomes the lane chosen last (spec 4)
+  task automatic lane_zero_last();
+    reg_write(LANE_ENABLE, 32'h1);
+    send(generator::small_good(1));
+    wait_idle("lane 0 chosen last", 10_000);
+    reg_write(LANE_ENABLE, all_lanes);
+  endtask
+
+  task automatic test_l2_backpressure();
+    int              first;
+    real             reference_rate;
+    real             recovered_rate;
+    logic [31:0]     value;
+    int              polls;
+    treelet          reference [$];
+    treelet          again [$];
+    longint unsigned released;
+    longint unsigned reference_beats [$];
+    longint unsigned recovered_beats [$];
+
+    // Reference rate with L2 ready. Each measured batch starts with lane 0
+    // as the lane chosen last, set by a one-node treelet on lane 0 alone.
+    for (int i = 0; i < 28; i++) begin
+      reference.push_back(generator::random_mix());
+    end
+    lane_zero_last();
+    measured_batch(reference, "reference", first, reference_beats);
     reference_rate = batch_rate(first, 8);
     clear_counters();
 
@@ -507,8 +549,20 @@ module bvh_encoder_tb;
     check_counters("back-pressure", 1'b1);
     reg_expect(STATUS, 32'h0, "STATUS at rest after back-pressure");
 
-    // Rate after a stall, with L2 ready again: a first batch fills the encoder
-    // against the stall, and a second batch is measured once L2 is back
+    // Rate after a stall. A batch of 24 treelets fills the encoder against a
+    // stalled L2 until the input has stopped for 200 cycles, and L2 is ready
+    // again 300 cycles later. Once STATUS shows the staging FIFO empty and
+    // the encoder has written the whole batch, the 28 treelets of the
+    // reference batch go in again at new addresses. Both figures are input
+    // beats per cycle from the header of the ninth of those 28 treelets to
+    // the last accepted beat of the 28th, each from an empty encoder with
+    // lane 0 chosen last. They differ only through state that the stall
+    // leaves behind. A recovered rate 1% or more below the reference fails,
+    // and so does an L2 beat of the second batch that leaves in another
+    // cycle, counted from its batch's first header, than in the first. The
+    // window must not start behind other treelets: the lanes that those
+    // leave busy change which lane takes each treelet, and that alone moves
+    // the rate by several percent.
     stall_expected = 1'b1;
     u_l2.set_mode(READY_NEVER);
     for (int i = 0; i < 24; i++) begin
@@ -520,19 +574,43 @@ module bvh_encoder_tb;
     core_cycles(300);
     u_l2.set_mode(READY_ALWAYS);
     stall_expected = 1'b0;
-    while (!u_bu.idle()) begin
-      core_cycles(8);
+    released = core_cycle;
+    polls = 0;
+    value = 32'h1_0000;
+    while (value[16] && polls < 100) begin
+      reg_read(STATUS, value);
+      polls++;
     end
-    first = scoreboard_pkg::header_cycle.size();
-    for (int i = 0; i < 28; i++) begin
-      send(generator::random_mix());
+    if (value[16]) begin
+      fail($sformatf("STATUS bit 16 still high %0d cycles after l2_ready returned", core_cycle - released));
     end
-    wait_idle("recovery", 200_000);
+    note($sformatf("STATUS shows the staging FIFO empty %0d cycles after l2_ready returned", core_cycle - released));
+    wait_idle("drain after the stall", 200_000);
+    lane_zero_last();
+    foreach (reference[i]) begin
+      again.push_back(generator::replica(reference[i]));
+    end
+    measured_batch(again, "recovery", first, recovered_beats);
     recovered_rate = batch_rate(first, 8);
     figure("backpressure_reference_beats_per_cycle", $sformatf("%.4f", reference_rate));
     figure("backpressure_recovered_beats_per_cycle", $sformatf("%.4f", recovered_rate));
-    if (recovered_rate < 0.85 * reference_rate) begin
-      fail($sformatf("input rate after a stall %.4f, prior %.4f", recovered_rate, reference_rate));
+    if (recovered_rate < 0.99 * reference_rate) begin
+      fail($sformatf("input rate after a stall %.4f, on the same treelets before it %.4f", recovered_rate,
+                     reference_rate));
+    end
+
+    // The same treelets from the same state leave on L2 in the same cycles
+    if (recovered_beats.size() != reference_beats.size()) begin
+      fail($sformatf("%0d L2 beats after a stall, %0d on the same treelets before it", recovered_beats.size(),
+                     reference_beats.size()));
+    end else begin
+      foreach (recovered_beats[i]) begin
+        if (recovered_beats[i] != reference_beats[i]) begin
+          fail($sformatf("L2 beat %0d of the batch after a stall leaves %0d cycles after its first header, %0d before it",
+                         i, recovered_beats[i], reference_beats[i]));
+          break;
+        end
+      end
     end
     reg_expect(STATUS, 32'h0, "STATUS at rest after recovery");
   endtask

@@ -769,6 +769,33 @@ package treelet_gen_pkg;
       return links == 1 && leaves == 32;
     endfunction
 
+    // A treelet of the same nodes, boxes and triangles at fresh addresses
+    static function treelet replica(input treelet source);
+      treelet t;
+      t = new();
+      t.label             = source.label;
+      t.nodes             = source.nodes;
+      t.triangles         = source.triangles;
+      t.junk              = source.junk;
+      t.box               = source.box;
+      t.reference         = source.reference;
+      t.triangle          = source.triangle;
+      t.creation_order    = source.creation_order;
+      t.parent_node       = source.parent_node;
+      t.parent_side       = source.parent_side;
+      t.external_node     = source.external_node;
+      t.external_side     = source.external_side;
+      t.external_link     = source.external_link;
+      t.external_count    = source.external_count;
+      t.external_first    = source.external_first;
+      t.external_target   = source.external_target;
+      t.external_geometry = source.external_geometry;
+      t.external_delta    = source.external_delta;
+      place_next(t);
+      build_beats(t);
+      return t;
+    endfunction
+
     // One leaf of 1 to 4 triangles per entry of codes, each with the per-axis
     // delta width codes of its entry, on a chain of codes.size() - 1 nodes
     static function treelet delta_widths(input logic [5:0] codes [$]);
