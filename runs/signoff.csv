@@ -1,11 +1,11 @@
 name,figure,value
-bvh_encoder,bench_backpressure_recovered_beats_per_cycle,0.478
+bvh_encoder,bench_backpressure_recovered_beats_per_cycle,0.5007
 bvh_encoder,bench_backpressure_reference_beats_per_cycle,0.5007
 bvh_encoder,bench_cycles,14005
 bvh_encoder,bench_input_beats_per_cycle,0.4975
 bvh_encoder,bench_lanes,2
 bvh_encoder,bench_one_triangle_block_end_cycles,92
-bvh_encoder,bench_unshared_input_beats_per_cycle,0.3258
+bvh_encoder,bench_unshared_input_beats_per_cycle,0.3259
 bvh_encoder,bench_unshared_lane_beats_per_cycle,0.1629
 bvh_encoder,cell_area_um2,19372.9
 bvh_encoder,core_area_um2,80919.6
