@@ -465,10 +465,16 @@ module bvh_encoder_tb;
     end
   endtask
 
-  // Lane 0 becomes the lane chosen last (spec 4)
+  // Lane 0 becomes the lane chosen last (spec 4). The treelet takes no
+  // random draw, so the stimulus after it is the same as without it.
+  int lane_zero_treelets = 0;
+
   task automatic lane_zero_last();
+    logic [40:0] base;
+    base = 41'h0_7000_0000 + 41'(lane_zero_treelets * 'h10);
+    lane_zero_treelets++;
     reg_write(LANE_ENABLE, 32'h1);
-    send(generator::small_good(1));
+    send(generator::fixed_single(base, base + 41'd1));
     wait_idle("lane 0 chosen last", 10_000);
     reg_write(LANE_ENABLE, all_lanes);
   endtask

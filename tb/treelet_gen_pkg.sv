@@ -769,6 +769,31 @@ package treelet_gen_pkg;
       return links == 1 && leaves == 32;
     endfunction
 
+    // One node with a one-triangle leaf and a link, built without a random
+    // draw, so that the treelets generated after it stay the same
+    static function treelet fixed_single(input logic [40:0] node_base, input logic [40:0] leaf_base);
+      treelet t;
+      t = new();
+      t.label = "fixed single node";
+      t.junk  = 1'b0;
+      shape_chain(t, 1);
+      t.external_link[0]   = 1'b0;
+      t.external_count[0]  = 1;
+      t.external_first[0]  = 0;
+      t.external_link[1]   = 1'b1;
+      t.external_target[1] = node_base + 41'h100;
+      t.triangles   = 1;
+      t.triangle[0] = {32'h0000_0001, 32'h3f80_0000, 32'h4000_0000, 32'h3f80_0000, 32'h3f80_0000, 32'h3f80_0000,
+                       32'h4000_0000, 32'h3f80_0000, 32'h3f80_0000, 32'h3f80_0000};
+      t.reference[0][0] = {31'd0, 3'd1, 7'd0, KIND_LEAF};
+      t.reference[0][1] = reference_link(t.external_target[1]);
+      t.box[0][0] = triangles_box(t, 0, 1);
+      t.box[0][1] = {32'h4040_0000, 32'h4040_0000, 32'h4040_0000, 32'h4000_0000, 32'h4000_0000, 32'h4000_0000};
+      place_at(t, node_base, leaf_base);
+      build_beats(t);
+      return t;
+    endfunction
+
     // A treelet of the same nodes, boxes and triangles at fresh addresses
     static function treelet replica(input treelet source);
       treelet t;
