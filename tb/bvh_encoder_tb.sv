@@ -535,19 +535,27 @@ module bvh_encoder_tb;
     wait_idle("random ready", 200_000);
 
     // Small treelets at scattered bases, so that stored records seldom follow
-    // the one before of their lane and kind and fill the base store; then
-    // short bursts of ready, so that both lanes contend for the arbiter
-    u_l2.ready_percent = 30;
-    u_l2.set_mode(READY_RANDOM);
-    for (int i = 0; i < 64; i++) begin
-      if (i == 32) begin
-        u_l2.burst_on_max  = 3;
-        u_l2.burst_off_max = 4;
-        u_l2.set_mode(READY_BURSTS);
-      end
+    // the one before of their lane and kind and fill the base store. Half of
+    // them meet a stalled L2 until the input stops, which fills the store,
+    // and drain with ready on 30% of cycles; the other half meet short
+    // bursts of ready, so that both lanes contend for the arbiter.
+    u_l2.set_mode(READY_NEVER);
+    for (int i = 0; i < 32; i++) begin
       send(scattered(i));
     end
-    wait_idle("scattered bases", 200_000);
+    while (u_bu.stopped_cycles < 200 && !u_bu.idle()) begin
+      core_cycles(8);
+    end
+    u_l2.ready_percent = 30;
+    u_l2.set_mode(READY_RANDOM);
+    wait_idle("scattered bases, random ready", 200_000);
+    u_l2.burst_on_max  = 3;
+    u_l2.burst_off_max = 4;
+    u_l2.set_mode(READY_BURSTS);
+    for (int i = 32; i < 64; i++) begin
+      send(scattered(i));
+    end
+    wait_idle("scattered bases, short bursts", 200_000);
     u_l2.burst_on_max  = 24;
     u_l2.burst_off_max = 40;
     stall_expected = 1'b0;
