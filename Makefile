@@ -8,6 +8,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/gate.mk
 include flow/checks.mk
+include tests/leaf_latency/leaf_latency.mk
 include flow/views.mk
 
 CONFIG      := signoff/bvh_encoder.toml
@@ -42,8 +43,9 @@ signoff-slack: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 # sign-off command and then the project's own checks, which it does not
 # make, and fails if either fails. SIGNOFF_RECORD=--record renews
 # runs/signoff.csv.
-OWN_CHECKS := check-floorplan check-layout check-route scan-shift four-state four-state-netlist \
-              check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault four-state-fault
+OWN_CHECKS := check-floorplan check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
+              check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault four-state-fault \
+              leaf-latency-fault
 SIGNOFF_RECORD ?=
 
 own-checks: $(OWN_CHECKS)

@@ -36,6 +36,10 @@ step signoff-function make signoff-function
 step four-state make four-state
 step four-state-fault make four-state-fault
 
+# One-triangle leaf latency, and its fault case
+step leaf-latency make leaf-latency
+step leaf-latency-fault make leaf-latency-fault
+
 # Full-size flow through detailed routing, fill and the GDS
 step flow make final gds
 
