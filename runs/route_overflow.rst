@@ -32,7 +32,7 @@ arm again to the lane's buffers.
 2. Attempts
 ===========
 
-Four changes were tried on the R4 database's inputs, each through the
+Five changes were tried on the R4 database's inputs, each through the
 first global route, with the RTL of commit 9863604 and eight threads. The
 table gives the edges over the reserve in the first global route.
 
@@ -47,6 +47,8 @@ A2    a placement region holding the far lane's      stopped with overflow on
 A3    cell density capped at 50% in 12 um boxes at   placement check failed
       the inner corner
 A4    placement density 0.68 in place of 0.60        2 edges, 2 tracks over
+A5    the A2 region with the far lane's logic cones  stopped with overflow on
+      added, traced from its registers               19% of the die
 ===== ============================================== =========================
 
 A1 moved the edge east to the inner corner itself, and the incremental
@@ -57,7 +59,11 @@ its registers, and left their logic free, so every register to logic net
 crossed the corner: one gcell there asked for 1,068 tracks against 19. A3
 put 103 fixed edge caps and taps under the partial blockages, which the
 placement check does not allow. A4 gave better timing at global route
-(-11.2 ps against -51.3 ps, 4.5% SLVT) but two edges over.
+(-11.2 ps against -51.3 ps, 4.5% SLVT) but two edges over. A5 added every
+logic cell whose cone reaches the far lane's registers and no other, 19,932
+cells in all. The rest of the lane's logic reaches shared registers too and
+stayed free, so 13,955 nets still had to cross into the arm over 4,075
+tracks, and placement lost 81 ps.
 
 3. Outcome
 ==========
@@ -65,7 +71,7 @@ placement check does not allow. A4 gave better timing at global route
 The floorplan of R4 stands, and the edge stays in ``signoff/pending`` with
 its figure and cause. The fix at the cause is a region that holds the whole
 far lane, logic included, in the arm. Synthesis is flat and names the
-lane's logic cells by number only, so the region needs the lane's cells
-from a hierarchical netlist or from a trace of its register cones, which
-was not tried. Detailed routing has ended clean at that corner in every
-routed run.
+lane's logic cells by number only, and a trace of its register cones finds
+only half of them, so the region needs a netlist that keeps the lane's
+hierarchy, which was not tried. Detailed routing has ended clean at that
+corner in every routed run.
