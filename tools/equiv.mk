@@ -11,11 +11,17 @@ EQUIV_PASS     := $(EQUIV_DIR)/equiv.pass
 EQUIV_NETLIST  ?= $(FINAL_DIR)/final.v
 EQUIV_BUDGET_S ?= 1800
 
+# Proof of one netlist in a folder of its own
+# $(1) netlist, $(2) folder
+define equiv_proof
+@rm -f $(2)/equiv.pass
+@mkdir -p $(2)
+$(call run_stage,equiv,$(2)/equiv.log, \
+    env EQUIV="$(EQUIV)" DESIGN_TOP=$(DESIGN) DESIGN_MACROS="$(MACROS)" EQUIV_THREADS=$(TOOL_THREADS) \
+    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(1) $(SYNTH_DIR)/hints $(2) $(RTL_FILES))
+@tail -3 $(2)/equiv.log
+@touch $(2)/equiv.pass
+endef
+
 $(EQUIV_PASS): $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v tools/equiv.sh
-	@rm -f $@
-	@mkdir -p $(EQUIV_DIR)
-	$(call run_stage,equiv,$(EQUIV_DIR)/equiv.log, \
-	    env EQUIV="$(EQUIV)" DESIGN_TOP=$(DESIGN) DESIGN_MACROS="$(MACROS)" EQUIV_THREADS=$(TOOL_THREADS) \
-	    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/hints $(EQUIV_DIR) $(RTL_FILES))
-	@tail -3 $(EQUIV_DIR)/equiv.log
-	@touch $@
+	$(call equiv_proof,$(EQUIV_NETLIST),$(EQUIV_DIR))
