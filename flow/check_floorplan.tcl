@@ -100,9 +100,10 @@ verdict utilization $faults $detail
 # SLVT share
 # ----------------------------------------------------------------------------
 # The specification allows at most 28% SLVT cells. A0 is closed at 20% or
-# less, which leaves the B0 timing ECO room for its Vt swaps.
+# less, which leaves the B0 timing ECO room for its Vt swaps, so the aim
+# does not apply to the ECO rounds (CHECK_SLVT_AIM none).
 set slvt_cap 0.28
-set slvt_aim 0.20
+set slvt_aim [expr {[info exists ::env(CHECK_SLVT_AIM)] ? $::env(CHECK_SLVT_AIM) : 0.20}]
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -117,9 +118,13 @@ set detail [format "%.1f%% of %d cells" [expr {100 * $share}] $cells]
 set faults {}
 if {$share > $slvt_cap} { lappend faults [format "%s over the cap of %.0f%%" $detail [expr {100 * $slvt_cap}]] }
 verdict slvt_share $faults [format "%s, cap %.0f%%" $detail [expr {100 * $slvt_cap}]]
-set faults {}
-if {$share > $slvt_aim} { lappend faults [format "%s over the A0 aim of %.0f%%" $detail [expr {100 * $slvt_aim}]] }
-verdict slvt_aim $faults [format "%s, A0 aim %.0f%%" $detail [expr {100 * $slvt_aim}]]
+if {$slvt_aim eq "none"} {
+    puts "NOTE slvt_aim: $detail, no aim for this layout"
+} else {
+    set faults {}
+    if {$share > $slvt_aim} { lappend faults [format "%s over the A0 aim of %.0f%%" $detail [expr {100 * $slvt_aim}]] }
+    verdict slvt_aim $faults [format "%s, A0 aim %.0f%%" $detail [expr {100 * $slvt_aim}]]
+}
 
 # ----------------------------------------------------------------------------
 # Tiles

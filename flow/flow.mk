@@ -151,15 +151,25 @@ STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 STREAM_GDS   := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+# Technology file for the DEFs of one folder
+# $(1) technology file, $(2) folder of the DEF
+stream_tech = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $(1) --lef-files $(STREAM_LEFS) --reference-dir $(2)
+
+# GDS of a routed DEF
+# $(1) DEF, $(2) technology file, $(3) GDS
+define stream_gds
+$(call run_stage,stream,$(dir $(3))stream.log, \
+    env GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) \
+    -rd in_def=$(1) -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(3) \
+    -rd tech_file=$(2) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+endef
+
 $(FINAL_DIR)/stream.lyt: $(FINAL_DIR)/final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(FINAL_DIR)
+	$(call stream_tech,$@,$(FINAL_DIR))
 
 $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def $(FINAL_DIR)/stream.lyt
-	$(call run_stage,stream,$(FINAL_DIR)/stream.log, \
-	    env GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) \
-	    -rd in_def=$(FINAL_DIR)/final.def -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ \
-	    -rd tech_file=$(FINAL_DIR)/stream.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)
+	$(call stream_gds,$(FINAL_DIR)/final.def,$(FINAL_DIR)/stream.lyt,$@)
 
 .PHONY: cts route final gds
 cts: $(CTS_DIR)/cts.odb
@@ -179,9 +189,10 @@ doc/layout.png: $(FINAL_DIR)/final.def $(FLOORPLAN_DIR)/outline.tcl flow/picture
 	env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=700 \
 	    $(LAYOUT_TOOL) flow/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1
 
-# Holds a DEF to the floorplan and scan targets.
+# Holds a DEF to the floorplan and scan targets. A third argument replaces
+# the A0 aim for the SLVT share, and none drops it.
 check_layout = env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl CHECK_DEF=$(1) CHECK_STAGE=$(2) \
-    $(LAYOUT_TOOL) flow/check_floorplan.tcl
+    $(if $(3),CHECK_SLVT_AIM=$(3)) $(LAYOUT_TOOL) flow/check_floorplan.tcl
 
 FAULT_DIR := $(BUILD_DIR)/faults
 
