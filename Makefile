@@ -9,6 +9,7 @@ include tools/sim.mk
 include tools/gate.mk
 include flow/checks.mk
 include tests/leaf_latency/leaf_latency.mk
+include eco/eco.mk
 include flow/views.mk
 
 CONFIG      := signoff/bvh_encoder.toml

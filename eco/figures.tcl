@@ -1,0 +1,205 @@
+# ============================================================================
+# figures.tcl
+# Cells, clock tree and failing endpoints of a round
+# ============================================================================
+
+# A placed logic cell, as the stage summaries and sign-off count them:
+# neither macro, tap, filler nor decap.
+proc logic_cell {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} { return 0 }
+    if {[string match DECAP* [$master getName]]} { return 0 }
+    return 1
+}
+
+# An instance by its timing name, whose brackets the database may escape
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    return $inst
+}
+
+proc master_area {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# A master's name without its flavour, so that a swap keeps the key and a
+# new size does not.
+proc size_key {name} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $name {} key
+    return $key
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Buffers, inverters and clock gates reached from the clock ports through
+# clock inputs, below the gates too. Registers and macros end the walk.
+proc clock_tree_cells {clock_ports} {
+    set block [ord::get_db_block]
+    set cells {}
+    set queue {}
+    foreach port $clock_ports {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set output [$inst findITerm Y]
+            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            } else {
+                continue
+            }
+            if {[dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] $inst
+            if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+    dict values $cells
+}
+
+# ----------------------------------------------------------------------------
+# Cells and their changes
+# ----------------------------------------------------------------------------
+# Master, place and orientation of every logic cell, by name
+proc placement_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![logic_cell $inst]} continue
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# Counts what changed since a snapshot. A cell whose place and size both
+# changed counts in both, as sign-off's frozen figures count it.
+proc placement_changes {start} {
+    set db [ord::get_db]
+    set counts [dict create cells 0 slvt 0 area 0.0 start_area 0.0 added 0 removed 0 swapped 0 resized 0 moved 0 changed 0]
+    set seen {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![logic_cell $inst]} continue
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        dict incr counts cells
+        if {[string match *_SL $master]} { dict incr counts slvt }
+        dict set counts area [expr {[dict get $counts area] + [master_area [$inst getMaster]]}]
+        if {![dict exists $start $name]} {
+            dict incr counts added
+            dict incr counts changed
+            continue
+        }
+        dict set seen $name 1
+        lassign [dict get $start $name] old_master x y orient
+        set changed 0
+        if {$old_master ne $master} {
+            dict incr counts [expr {[size_key $old_master] eq [size_key $master] ? "swapped" : "resized"}]
+            set changed 1
+        }
+        if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            dict incr counts moved
+            set changed 1
+        }
+        if {$changed} { dict incr counts changed }
+    }
+    dict for {name entry} $start {
+        dict set counts start_area [expr {[dict get $counts start_area] + [master_area [$db findMaster [lindex $entry 0]]]}]
+        if {![dict exists $seen $name]} {
+            dict incr counts removed
+            dict incr counts changed
+        }
+    }
+    return $counts
+}
+
+# ----------------------------------------------------------------------------
+# Failing endpoints
+# ----------------------------------------------------------------------------
+# Unit of an endpoint or start point, from its flattened name: the lane, its
+# unit and the unit's own part, a top-level unit, or the ports.
+proc path_unit {name} {
+    set slash [string last / $name]
+    if {$slash < 0} { return ports }
+    set parts [split [string range $name 0 [expr {$slash - 1}]] .]
+    if {[regexp {^gen_lane\[(\d+)\]$} [lindex $parts 0] -> lane]} {
+        set unit [lindex $parts 2]
+        if {![string match u_* $unit] || [llength $parts] < 4} { return "lane $lane" }
+        set unit "lane $lane [string range $unit 2 end]"
+        if {[llength $parts] > 4 && [string match u_* [lindex $parts 3]]} { append unit " [string range [lindex $parts 3] 2 end]" }
+        return $unit
+    }
+    set unit [lindex $parts 0]
+    if {![string match u_* $unit] || [llength $parts] < 2} { return top }
+    string range $unit 2 end
+}
+
+proc macro_pin {name} {
+    set slash [string last / $name]
+    if {$slash < 0} { return 0 }
+    set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
+    expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}
+}
+
+# Path class: input or output port, macro, clock gate enable, or register
+# to register.
+proc path_class {path_end} {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {[string first / $start] < 0} { return input }
+    if {[string first / $end] < 0} { return output }
+    if {[macro_pin $start] || [macro_pin $end]} { return macro }
+    set inst [find_inst [string range $end 0 [expr {[string last / $end] - 1}]]]
+    if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} { return "clock gate" }
+    return register
+}
+
+# The failing setup endpoints, worst first, one path each
+proc failing_paths {slack} {
+    find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack -sort_by_slack
+}
+
+# Writes the failing setup endpoints by unit and by path class, and the hold
+# figures, under a title.
+proc report_endpoints {file title} {
+    set units {}
+    set classes {}
+    set count 0
+    foreach path_end [failing_paths 0] {
+        set slack [get_property $path_end slack]
+        if {$slack >= 0} continue
+        incr count
+        set end [get_full_name [get_property $path_end endpoint]]
+        set unit [path_unit $end]
+        if {$unit eq "ports"} { set unit [path_unit [get_full_name [get_property $path_end startpoint]]] }
+        foreach {table key} [list units $unit classes [path_class $path_end]] {
+            set entry [expr {[dict exists [set $table] $key] ? [dict get [set $table] $key] : {0 0.0 0.0}}]
+            lassign $entry number worst total
+            dict set $table $key [list [incr number] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+        }
+    }
+
+    set report [open $file a]
+    puts $report "$title"
+    puts $report [format "  setup worst %.1f ps at SS, %.1f ps at FF, TNS %.1f ps, %d failing endpoints" \
+        [sta::time_sta_ui [hook_worst_slack slow max]] [sta::time_sta_ui [hook_worst_slack fast max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $count]
+    puts $report [format "  hold worst %.1f ps at FF, %.1f ps at SS, %d failing endpoints" \
+        [sta::time_sta_ui [hook_worst_slack fast min]] [sta::time_sta_ui [hook_worst_slack slow min]] \
+        [sta::endpoint_violation_count min]]
+    foreach {table heading} {units unit classes class} {
+        puts $report [format "  %-30s %9s %10s %11s" $heading endpoints worst_ps tns_ps]
+        foreach key [lsort [dict keys [set $table]]] {
+            lassign [dict get [set $table] $key] number worst total
+            puts $report [format "  %-30s %9d %10.1f %11.1f" $key $number $worst $total]
+        }
+    }
+    puts $report ""
+    close $report
+}
