@@ -42,8 +42,8 @@ signoff-slack: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 
 # The whole run rebuilds what it needs from the RTL to the GDS, runs the
 # sign-off command and then the project's own checks, which it does not
-# make, and fails if either fails. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv.
+# make, then the same for the B0 ECO, and fails if any fails.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
               check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault four-state-fault \
               leaf-latency-fault
@@ -53,7 +53,8 @@ own-checks: $(OWN_CHECKS)
 
 signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || status=1; \
-	    $(MAKE) -k own-checks || status=1; exit $$status
+	    $(MAKE) -k own-checks || status=1; \
+	    $(MAKE) signoff-b0 || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Worst slack of each unit after placement

@@ -21,6 +21,20 @@ previous_round  = $(word $(1),0 $(ECO_ROUNDS))
 round_start     = $(if $(filter 1,$(1)),$(FINAL_DIR)/final,$(call round_dir,$(call previous_round,$(1)))/round$(call previous_round,$(1)))
 round_layout    = $(call round_dir,$(1))/round$(1)
 
+# ----------------------------------------------------------------------------
+# B0 design description
+# ----------------------------------------------------------------------------
+# The A0 description with core_clk at the B0 period, so that sign-off runs
+# the bench and the power run's workload at 666.6 ps.
+B0_DESIGN := $(B0_DIR)/design.json
+
+$(B0_DESIGN): $(DESIGN_JSON) eco/eco.mk
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    [clock.update(period_ns=float(sys.argv[3]) / 1000, target_ns=float(sys.argv[3]) / 1000) \
+	     for clock in design["clocks"] if clock["port"] == "core_clk"]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(B0_PERIOD)
+
 # Cell area of a round's start, as the round measured it
 round_start_area = $(shell awk '/cell area at the start/ { print $$6 }' $(call round_dir,$(1))/round.rpt 2>/dev/null)
 
@@ -105,17 +119,25 @@ endef
 # ----------------------------------------------------------------------------
 # B0
 # ----------------------------------------------------------------------------
-.PHONY: b0 b0-checks signoff-b0-start signoff-b0-slack
+.PHONY: b0 b0-checks signoff-b0 signoff-b0-start signoff-b0-slack
 b0: $(call round_layout,$(last_round)).gds
 
 # Slack of the A0 database at the B0 period, before any round
-signoff-b0-start: $(FINAL_DIR)/final.def macro-power-views
+signoff-b0-start: $(FINAL_DIR)/final.def $(B0_DESIGN) macro-power-views
 	signoff run $(B0_CONFIG) -j $(SIGNOFF_J) --only slack --out $(SIGNOFF_DIR)/b0_start -D layout=$(FINAL_DIR)/final
 
 b0-checks: $(foreach round,$(ECO_ROUNDS),check-round$(round) check-round$(round)-fault check-round$(round)-route equiv-round$(round))
 
-# Slack, limits and clocks of the last round under the B0 configuration
-signoff-b0-slack: $(call round_layout,$(last_round)).def $(call round_layout,$(last_round)).gds macro-power-views
-	signoff run $(B0_CONFIG) -j $(SIGNOFF_J) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/b0_slack \
-	    -D layout=$(call round_layout,$(last_round)) -D start=$(call round_start,$(last_round)).def \
-	    -D start_area=$(call round_start_area,$(last_round))
+# The last round's layout and start under the B0 configuration
+b0_vars = -D layout=$(call round_layout,$(last_round)) -D start=$(call round_start,$(last_round)).def \
+    -D start_area=$(call round_start_area,$(last_round))
+
+# The whole B0 sign-off of the last round, then the rounds' own checks.
+# SIGNOFF_RECORD=--record renews B0's rows of runs/signoff.csv.
+signoff-b0: $(call round_layout,$(last_round)).def $(call round_layout,$(last_round)).gds $(B0_DESIGN) macro-power-views
+	status=0; signoff run $(B0_CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) $(b0_vars) || status=1; \
+	    $(MAKE) -k b0-checks || status=1; exit $$status
+
+# Slack, electrical limits and clocks of the last round
+signoff-b0-slack: $(call round_layout,$(last_round)).def $(call round_layout,$(last_round)).gds $(B0_DESIGN) macro-power-views
+	signoff run $(B0_CONFIG) -j $(SIGNOFF_J) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/b0_slack $(b0_vars)

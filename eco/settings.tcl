@@ -14,10 +14,10 @@ set eco_slvt_cap      0.28
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The router's timing reads about 3 ps worse than sign-off on the routed A0
-# database, and rerouted nets move a few ps, so setup is repaired to 5 ps.
-# Hold is kept at 10 ps at FF, as in the A0 flow.
-set eco_setup_margin  5
+# The router's timer and sign-off read one path up to 5 ps apart, either
+# way, so setup is repaired to 10 ps. Hold is kept at 10 ps at FF, as in
+# the A0 flow.
+set eco_setup_margin  10
 set eco_hold_margin   10
 set eco_passes        3
 

@@ -4,7 +4,9 @@
 # ============================================================================
 
 include = ["signoff/bvh_encoder.limits.toml", "signoff/bvh_encoder.common.toml"]
-design = "design.json"
+# design.json with core_clk at 666.6 ps, which make writes (eco/eco.mk), so
+# that the bench and the power run's workload run at the B0 period
+design = "build/bvh_encoder_b0/design.json"
 patience = 3
 
 # Round under judgement

@@ -66,6 +66,10 @@ step four-state-netlist make four-state-netlist
 # Equivalence of the last netlist to the RTL
 step equivalence make equiv
 
+# B0 timing ECO rounds on the routed database, and each round's checks
+step b0-rounds make b0
+step b0-checks make -k b0-checks
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
