@@ -173,7 +173,7 @@ proc try_masters {inst candidates endpoint cost} {
 
 # One move on one cell or net of a failing path
 proc try_move {move item endpoint} {
-    if {$::spent + ($move eq "size" ? 2 : 1) > $::change_budget} { dict set ::capped changes 1; return 0 }
+    if {$::spent + ($move in {size slew} ? 2 : 1) > $::change_budget} { dict set ::capped changes 1; return 0 }
     switch $move {
         swap {
             set name [[$item getMaster] getName]
@@ -183,7 +183,8 @@ proc try_move {move item endpoint} {
             if {$twin eq "NULL" || [barred [$twin getName]]} { return 0 }
             return [try_masters $item [list $twin] $endpoint 1]
         }
-        size {
+        size -
+        slew {
             set old [$item getMaster]
             if {![regexp {^(.+?)x\d*p?\d+f?_ASAP7_75t_(L|SL)$} [$old getName] -> function flavour]} { return 0 }
             set candidates {}
@@ -252,20 +253,33 @@ proc remove_inserted_buffer {buffer} {
     odb::dbNet_destroy $output
 }
 
+# A cell whose output edge is slower than the slew limit at any corner
+proc slow_output {inst} {
+    foreach pin [output_pins $inst] {
+        if {[get_property $pin slew_max] > $::eco_slew_limit} { return 1 }
+    }
+    return 0
+}
+
 # Failing endpoints are taken worst first, and each gets moves on its worst
-# path until it meets the margin or has no cell or net left to try.
+# path until it meets the margin or has no cell or net left to try. Slow
+# edges are sized on paths within the slew window of the margin too.
 foreach move $eco_moves {
+    set target [expr {$move eq "slew" ? $eco_setup_margin + $eco_slew_window : $eco_setup_margin}]
     set tried {}
     for {set pass 1} {$pass <= $eco_passes} {incr pass} {
         set made 0
-        foreach path_end [failing_paths $eco_setup_margin] {
+        foreach path_end [failing_paths $target] {
             set endpoint [get_property $path_end endpoint]
-            while {[get_property $endpoint slack_max] < $eco_setup_margin && ![dict exists $capped changes]} {
+            while {[get_property $endpoint slack_max] < $target && ![dict exists $capped changes]} {
                 lassign [worst_path $endpoint] cells nets
                 if {$move eq "buffer"} {
                     set items $nets
                 } else {
                     set items [lmap inst $cells { if {![changeable $inst]} continue; set inst }]
+                }
+                if {$move eq "slew"} {
+                    set items [lmap inst $items { if {![slow_output $inst]} continue; set inst }]
                 }
                 set gained 0
                 foreach item $items {

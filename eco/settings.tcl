@@ -23,7 +23,14 @@ set eco_passes        3
 
 # Moves in their order. A swap keeps the footprint and its wires, a larger
 # size can move the cell, and a buffer goes only on a long net.
-set eco_moves         {swap size buffer}
+set eco_moves         {swap size slew buffer}
+
+# Where a small cell drives a long net, with a slew of 130 ps or more at SS,
+# the router's timer reads the stage up to 7 ps faster than sign-off. So on
+# paths within 10 ps of the margin, a cell whose output slew is over 100 ps
+# gets a larger size.
+set eco_slew_limit    100
+set eco_slew_window   10
 set eco_long_net      40.0
 set eco_long_net_delay 8.0
 set eco_buffer_cell   BUFx4f_ASAP7_75t_SL
