@@ -27,6 +27,13 @@ P3      placement    2       0         0                                      18
 R1      routed       2       met       0         13.4      4 edges    0       19,827 um2   routed_layout
 R2      routed       2       7.7       0         12.6      2 edges    0       19,642 um2   routed_layout
 R4      routed       2       5.0       0         9.6       1 edge     0       19,373 um2   routed_layout
+E0      R4 at B0     2       -21.5     -0.58     9.6                          19,373 um2   b0_start
+E1      ECO round 1  2       1.7       0         9.6                  0       19,373 um2   b0_eco
+E2      ECO round 1  2       3.1       0         9.6                  0       19,373 um2   b0_eco
+E3      ECO round 1  2       8.2       0         9.6                  0       19,374 um2   b0_eco
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
-The syntheses that set ``LANES`` are in the record synthesis_size.
+Runs E0 to E3 are timed at the B0 period of 666.6 ps, E0 on the routed
+R4 database and E1 to E3 after one ECO round on it. Their WNS and hold are
+the sign-off command's slack check. The syntheses that set ``LANES`` are in
+the record synthesis_size.
