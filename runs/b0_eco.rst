@@ -164,7 +164,7 @@ Equivalence             the round's netlist equals the RTL with ``scan_en``
                         held at 0 (EQUIVALENT, exit 0)
 ======================= ========================================================
 
-Two more partial sign-off runs were made on E3. ``--only
+Three more partial sign-off runs were made on E3. ``--only
 frozen,placement,goals`` passed the frozen table (ports, logic, clock tree,
 pins, pin order and outline unchanged since the A0 DEF), placement, and
 the goals on the changed share (0.0040 against 0.04) and the area growth
@@ -175,11 +175,11 @@ the router also mends their neighbours. The goals on the period and the
 lane rate had no figure in that run, since slack and bench were not run,
 and stood as errors there. ``--only power`` ran the workload with
 ``core_clk`` at 0.666 ns against the 0.6666 ns that the functional mode
-signs off, and gave E3_POWER mW (95.2 mW for A0 at 1.44 GHz). It reads the
+signs off, and gave 97.8 mW (95.2 mW for A0 at 1.44 GHz). It reads the
 B0 design description that make writes, whose ``core_clk`` period is
 0.6666 ns. With the A0 description the workload would run at 0.6944 ns,
-as the A0 power run states. The slack run's ``period_ns`` figure reads
-0.6666.
+as the A0 power run states. ``--only design`` passed its 14 items on that
+description. The slack run's ``period_ns`` figure reads 0.6666.
 
 5. What was not run
 ===================
