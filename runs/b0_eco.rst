@@ -139,6 +139,32 @@ from ``l2_ready`` into the arbiter's head registers, whose outside budget
 is half the period, and 9.6 ps of hold at FF, on the same staging FIFO
 path as A0. E3 closes B0 in one round.
 
+The table gives E3's sign-off figures in each mode and corner. Every item
+of the slack (36), electrical (13) and clock (16) checks passed.
+
+============== ============ ============
+Mode, corner   Setup        Hold
+============== ============ ============
+func, SS       8.2 ps       29.7 ps
+func, TT       91.0 ps      20.3 ps
+func, FF       132.0 ps     9.6 ps
+shift, SS      5.67 ns      29.7 ps
+shift, TT      5.76 ns      20.3 ps
+shift, FF      5.80 ns      9.6 ps
+============== ============ ============
+
+The port registers lie within 16.3 ps of the mean clock arrival at SS,
+against the bar of 33.3 ps (5% of 666.6 ps), and the clock slew at the
+registers is 29.2 ps at TT, as in A0, since the tree did not change. The
+command's last lines were:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 707 s
+   PASS  slack        36 of 36 items passed, 710 s
+   PASS  clocks       16 of 16 items passed, 2498 s
+   figures: period_ns=0.6666 setup_slack_ns=0.008208 hold_slack_ns=0.009617
+
 4. Checks of E3
 ===============
 
