@@ -16,7 +16,8 @@ database of run R4, with the functional constraints at a core period of
 extracts parasitics, fixes and holds the 2,782 cells of the clock trees,
 and then works through the failing setup endpoints worst first. On the
 worst path of each it swaps LVT cells to SLVT, slowest stage first, then
-tries larger sizes and buffers on long nets. Every change is kept only if
+tries larger sizes, then (from E3) larger sizes for cells that drive slow
+edges on paths near the margin, and last buffers on long nets. Every change is kept only if
 it gains setup slack at the endpoint and leaves hold at FF through the cell
 at 10 ps or no worse than before, and only while the round's limits allow
 it. Legalization, routing of the touched nets, fill and the router's check
