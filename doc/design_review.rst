@@ -12,8 +12,11 @@ Mandala-BVH node encoder: design review
 
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. Each finding below was shown with a failing case.
-A second read of the plan added four cases (R2-1 to R2-4). Every finding was
-accepted, and the fix stands in the specification. No requirement was eased.
+A second read of the plan added four cases (R2-1 to R2-4), and a read of
+the plan's revision after the first full pass added DR-14 to DR-17. Every
+finding was accepted, and the fix stands in the specification. No
+requirement was eased. Section 3 gives the review of a proposed change of
+the leaf unit.
 
 2. Findings
 ===========
@@ -154,10 +157,11 @@ bench run or flow step that covers it. Bench runs are named by their
      - medium
      - The header and base vertex form one 128-bit field, so the worst leaf
        takes 16 fields.
-     - ``unshared_rate``, which measures 0.163 beats per cycle per lane.
-       The stream still misses the rate, because the vertex scan compares
-       one vertex per cycle and a split remainder is read again. It stays
-       open as a recorded figure.
+     - ``unshared_rate``, which measures 0.163 beats per cycle per lane
+       over 100 treelets, held by a sign-off goal of 0.245. The goal is
+       open, because the vertex scan compares one vertex per cycle, a split
+       cancels the read-ahead and the remainder is read and scanned again.
+       The change of section 3 was reviewed but is not in the RTL.
    * - DR-14
      - A full treelet of 32 unshared 4-triangle leaves that all split
        brings 160 beats and needs about 512 field cycles, and the next
@@ -194,3 +198,60 @@ bench run or flow step that covers it. Bench runs are named by their
      - The hand-off Liberty is written from constraints without
        ``set_driving_cell``, one corner per session.
      - ``make views``, which reads every view back
+
+3. Review of the single-scan leaf unit
+======================================
+
+A leaf unit that reads and scans every leaf once, keeps the widths and
+vertex counts of each possible remainder, never cancels a read, hands a
+closed block to the egress by halves and takes triangle beats at most two
+in three cycles was written into the specification as a proposal and read
+by a reviewer who had only the requirements and that specification. Its
+RTL did not pass the bench within the closure work, so the RTL of the
+freeze stands and the proposal is not in the specification. The table
+gives the findings, which any later version of the change must answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+   * - LR-1
+     - A lone one-triangle leaf forms the width flags of one vertex per
+       cycle, so its summary is ready in cycle 7 and its last field merges
+       in cycle 13, against 12.
+     - high
+     - Form both differences to vertex 0 and their flags in the cycle in
+       which the triangle enters the feed.
+   * - LR-2
+     - Three tetrahedron leaves with sharing on and L2 stalled fill the
+       eight triangle records, and the ninth record overwrites a live one
+       or, read the other way, is never freed.
+     - high
+     - Records in a FIFO, freed when their triangle field is formed, and
+       the compare stage waits while no record is free.
+   * - LR-3
+     - Writes at cycles 2, 3, 5, 7 and 8 keep to two in three but delay
+       two reads, and the next leaf merges its header two cycles late.
+     - medium
+     - A fixed free cycle in every three, counted by the lane.
+   * - LR-4
+     - With three lanes the throttled bus gives 0.239 beats per cycle per
+       lane on the unshared stream.
+     - medium
+     - State that the intake holds the rate at two lanes only.
+   * - LR-5
+     - On the reference mix the leaf unit, at about 150 cycles a treelet,
+       is busier than the collapse unit that the text names as the limit.
+     - medium
+     - Name the leaf unit and give the figure, about 0.33.
+   * - LR-6 to LR-10
+     - The queue derivation, the remainder rules, the summary stage, the
+       block hand-off and the treelet start-up are worded so that an
+       implementer can read them wrongly.
+     - medium or low
+     - Restate each, with the counts worked.
+

@@ -543,10 +543,32 @@ The leaf unit forms one field per cycle, but its vertex scan compares one
 vertex per cycle against the held vertex list, and a split leaf's remainder
 is read again from ``tri_buf`` and scanned afresh. The box quantizer takes
 about 29 cycles for a node of eight children. The lane meets its rate on
-the reference workload. A stream in which every leaf is an unshared
-4-triangle leaf that splits takes about 5.4 cycles per beat in the leaf
-unit's own bench, so that case stays below the rate. It is a recorded
-figure of the ``unshared_rate`` run, not a goal.
+the reference workload.
+
+A stream in which every leaf is an unshared 4-triangle leaf that splits
+(section 12) misses the rate. The ``unshared_rate`` run measures 0.163
+beats per cycle per lane, about 6.1 cycles per beat, against the 0.245 that
+each lane must take. The time goes to four causes. The whole leaf is
+scanned at one vertex per cycle before its first piece is placed, a split
+cancels the read of the next entry, the remainder is read again and
+scanned afresh, and the next treelet's 128 triangle writes hold the
+triangle buffer's single port. A leaf unit that scans each leaf once and
+takes triangle beats at most two in three cycles would need 16 cycles a
+leaf, about 0.30 beats per cycle per lane. It was reviewed (design review,
+section 3) but is not in the RTL, so the goal on this stream is open.
+
+The latency of a one-triangle leaf runs from the cycle in which the read of
+its triangle is granted, counted as cycle 1, to the cycle in which its last
+field merges into the block register of ``leaf_pack``. Without contention
+(read grant, ``pos_ready`` and ``blk_ready`` high, no other entry in the
+unit) it must be at most 12 cycles. The leaf unit's own bench measures 10,
+11 and 12 cycles for leaves of one, two and three distinct vertices, over
+1,280 leaves at every slot of a block, and fails above 12. A lone leaf
+needs no more of the leaf queue than its own entry, so the queue's 16
+entries, the leaf and link children of two 8-wide nodes, follow from the
+collapse unit handing out up to eight entries per node while the leaf unit
+works through the previous node's entries. A full queue holds the collapse
+unit through ``leaf_ready`` and loses no entry.
 
 12. Reference workload
 ======================
@@ -564,6 +586,13 @@ with ``bu_valid`` and ``l2_ready`` held high.
 
 The bench prints ``FIGURE input_beats_per_cycle`` and ``FIGURE lanes``. Each
 lane must take at least 0.245 beats per cycle.
+
+The unshared stream is measured the same way. Each treelet has 32 binary
+nodes and 33 external children, one of them a link and the others leaves
+of four triangles that share no vertex, with deltas that need 32 bits, so
+that every leaf splits. The ``unshared_rate`` run sends 108 such treelets
+and prints ``FIGURE unshared_lane_beats_per_cycle``, which must also be at
+least 0.245.
 
 13. Floorplan
 =============
