@@ -20,3 +20,11 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Lane rate on the unshared stream
+# The requirement states the lane rate without a workload, so it holds on a
+# stream of unshared four-triangle leaves that all split as well.
+[[goal]]
+figure = "unshared_lane_beats_per_cycle"
+value = "bench_unshared_lane_beats_per_cycle"
+min = 0.245
