@@ -70,6 +70,9 @@ step equivalence make equiv
 step b0-rounds make b0
 step b0-checks make -k b0-checks
 
+# Hand-off views of A0 and B0, each read back
+step views make views
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
