@@ -309,8 +309,8 @@ given in the ECO's run record.
 
 ``make views`` builds the views of both databases into ``build/views/a0``
 and ``build/views/b0``. A0 comes from the final database of the flow and B0
-from the last ECO round under ``build/bvh_encoder_b0``, or from the folder
-that ``B0_DIR`` names, at the 666.6 ps period. The views are built, never
+from the last ECO round under ``build/bvh_encoder_b0``, or from the round
+database that ``B0_LAYOUT`` names, at the 666.6 ps period. The views are built, never
 committed. The table lists them.
 
 ============== ============================== =====================================

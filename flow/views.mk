@@ -19,12 +19,11 @@ A0_DB     := $(FINAL_DIR)/final.odb
 A0_GDS    := $(FINAL_DIR)/final.gds
 A0_PERIOD := 694.4
 
-# B0 is the last ECO round unless B0_DIR names another folder. A round
-# leaves final.odb, or eco.odb, with the GDS of the same name.
-B0_DIR    ?= $(lastword $(shell ls -dv build/bvh_encoder_b0/round* 2>/dev/null))
-B0_DB     ?= $(firstword $(wildcard $(B0_DIR)/final.odb $(B0_DIR)/eco.odb))
-B0_GDS    ?= $(basename $(B0_DB)).gds
-B0_PERIOD := 666.6
+# B0 is the last ECO round of eco/eco.mk unless B0_LAYOUT names another
+# round's database and GDS, without their extensions.
+B0_LAYOUT ?= $(call round_layout,$(last_round))
+B0_DB     := $(B0_LAYOUT).odb
+B0_GDS    := $(B0_LAYOUT).gds
 
 # ----------------------------------------------------------------------------
 # Views of one database
@@ -99,14 +98,7 @@ define view_checks
 endef
 
 $(eval $(call view_rules,a0,$(A0_DB),$(A0_GDS),$(A0_PERIOD)))
-ifneq ($(B0_DB),)
 $(eval $(call view_rules,b0,$(B0_DB),$(B0_GDS),$(B0_PERIOD)))
-else
-.PHONY: views-b0
-views-b0:
-	@echo "views-b0: no final.odb or eco.odb in '$(B0_DIR)'; name the round with B0_DIR=build/bvh_encoder_b0/roundN"
-	@exit 1
-endif
 
 .PHONY: views
 views: views-a0 views-b0
