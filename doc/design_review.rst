@@ -207,9 +207,13 @@ vertex counts of each possible remainder, never cancels a read, hands a
 closed block to the egress by halves and takes triangle beats at most two
 in three cycles was written into the specification as a proposal and read
 by a reviewer who had only the requirements and that specification. Its
-RTL did not pass the bench within the closure work, so the RTL of the
-freeze stands and the proposal is not in the specification. The table
-gives the findings, which any later version of the change must answer.
+first RTL passed every run of the top-level bench, with 0.306 beats per
+cycle per lane on the unshared stream, but a lone one-triangle leaf in the
+leaf unit's own bench wrote nine blocks and tripped the vertex store's
+assertions, and the routed layout missed setup at SS by 4.7 ps. It is
+therefore not in release 1.0, and the RTL of the freeze stands. The table
+gives the review's findings, which the next version of the change must
+answer.
 
 .. list-table::
    :header-rows: 1

@@ -555,7 +555,8 @@ scanned afresh, and the next treelet's 128 triangle writes hold the
 triangle buffer's single port. A leaf unit that scans each leaf once and
 takes triangle beats at most two in three cycles would need 16 cycles a
 leaf, about 0.30 beats per cycle per lane. It was reviewed (design review,
-section 3) but is not in the RTL, so the goal on this stream is open.
+section 3), and its first RTL is not yet correct, so the goal on this
+stream is open.
 
 The latency of a one-triangle leaf runs from the cycle in which the read of
 its triangle is granted, counted as cycle 1, to the cycle in which its last
