@@ -174,14 +174,19 @@ chosen last. A lane holds two treelet slots. One slot is written by the
 incoming treelet while the lane encodes the other. A slot is free from the
 moment its treelet's last record has left the lane.
 
-A lane accepts a whole treelet at one beat per cycle, so the distribution bus
-needs no back-pressure. ``in_dist`` holds ``bu_ready`` low only when no
-enabled lane has a free slot for the next header.
+A lane takes the header and node beats of a treelet at one beat per cycle
+and its triangle beats at most two in every three cycles. The triangle
+writes take the single port of the lane's triangle buffer, and the cycle
+left free in every three serves the reads of the leaf unit, which works on
+the other slot meanwhile (section 11.3). The distribution bus needs no
+back-pressure. ``in_dist`` holds ``bu_ready`` low when no enabled lane has a
+free slot for the next header, and while its skid is full because a
+triangle beat waits for its cycle.
 
 Each lane must take at least one input beat every four cycles on the
-reference workload (section 12), so ``LANES`` lanes sustain ``LANES`` / 4
-beats per cycle.
-The lane-rate arithmetic is given in section 11.
+reference workload and on the unshared stream (section 12), so ``LANES``
+lanes sustain ``LANES`` / 4 beats per cycle. The lane-rate arithmetic is
+given in section 11.
 
 5. Collapse
 ===========
@@ -532,43 +537,185 @@ ends, and a treelet may start in the first cycle after the core reset ends.
 11. Lane rate
 =============
 
+11.1 Work per beat
+------------------
+
 A treelet of B binary nodes with leaves of 1 to 4 triangles brings between
 2B + 2 and 5B + 5 beats. ``collapse`` opens at most B nodes at six cycles
-each, at most three cycles per beat. A leaf of T triangles and V distinct
-vertices needs 1 + (V - 1) + T fields, at most 4T for V = 3T, while it brings
-T + 1 beats with its node beat. The worst split, a 12-vertex leaf cut 2 + 2,
-needs 16 fields for five beats, 3.2 cycles per beat.
+each, at most three cycles per beat. A leaf piece of T triangles and V
+distinct vertices needs 1 + (V - 1) + T fields, at most 4T for V = 3T, while
+a leaf brings T + 1 beats with its node beat. The worst split, a 12-vertex
+leaf cut 2 + 2, needs 16 fields for five beats, 3.2 cycles per beat. The
+leaf unit forms one field per cycle, so a lane meets its rate when the leaf
+unit loses no cycle between fields and the triangle buffer's port does not
+stop it.
 
-The leaf unit forms one field per cycle, but its vertex scan compares one
-vertex per cycle against the held vertex list, and a split leaf's remainder
-is read again from ``tri_buf`` and scanned afresh. The box quantizer takes
-about 29 cycles for a node of eight children. The lane meets its rate on
-the reference workload.
+11.2 Leaf unit pipeline
+-----------------------
 
-A stream in which every leaf is an unshared 4-triangle leaf that splits
-(section 12) misses the rate. The ``unshared_rate`` run measures 0.163
-beats per cycle per lane, about 6.1 cycles per beat, against the 0.245 that
-each lane must take. The time goes to four causes. The whole leaf is
-scanned at one vertex per cycle before its first piece is placed, a split
-cancels the read of the next entry, the remainder is read again and
-scanned afresh, and the next treelet's 128 triangle writes hold the
-triangle buffer's single port. A leaf unit that scans each leaf once and
-takes triangle beats at most two in three cycles would need 16 cycles a
-leaf, about 0.30 beats per cycle per lane. It was reviewed (design review,
-section 3) but is not in the RTL, so the goal on this stream is open.
+``leaf_comp`` reads every triangle of a leaf entry once and scans it once.
+Its stages are listed below. A vertex takes one cycle in each of the feed
+and compare stages, and a field one cycle in each of the vertex, field and
+merge stages.
+
+=========== ================================================================
+Stage       Work in the cycle
+=========== ================================================================
+Read        A triangle read is granted at the ``tri_buf`` port. Its data is
+            in the read register three cycles later.
+Feed        One vertex of the triangle in the feed is taken, and its
+            differences to the base vertex of the entry and to vertex 0 of
+            each later triangle are reduced to width flags.
+Compare     The vertex is compared with the entry's vertices in the store
+            and written to the store. The third vertex writes the
+            triangle's record of three vertex indices and its primitive ID.
+Summary     After the entry's last compare, its widths and vertex counts
+            are registered with the slot counts of its first piece.
+Placement   The head piece is placed as in section 8.3 and its position is
+            reported. One placed piece can wait for the field sequence.
+Vertex      The vertex of the next header or delta field is read from the
+            store into the vertex register.
+Field       The field is formed. A delta is the vertex minus the piece's
+            base vertex, packed at the piece's widths.
+Merge       ``leaf_pack`` adds the field's length to the running offset and
+            merges the field into the 1,024-bit line.
+=========== ================================================================
+
+The store holds 12 vertices as their FP32 bits and 8 triangle records. An
+entry's vertices lie in it in list order from the entry's first place, and
+a triangle record gives the three list indices of its triangle. Entries are
+written at the tail. An entry is freed when the vertex stage reads it for
+the last piece that uses it, and the store frees its oldest entries first.
+A freed entry can be written in the next cycle. The compare stage waits
+while the store has no free entry, and the feed and read stages wait behind
+it. The next triangle is read when no read is in flight and the read
+register is empty or hands its triangle to the feed in that cycle, so the
+read register and the feed hold at most two triangles. Reads go on into the
+next entries without waiting for a placement, and no read is cancelled.
+
+A split does not scan the remainder again (section 8.3 states its result).
+While it scans an entry, the unit also keeps for each start triangle k from
+1 to 3 the widths and vertex counts of the entry made of triangles k
+onwards. Their base is vertex 0 of triangle k, and a vertex counts once
+within them, however often it appears before triangle k. Each store entry
+keeps the last triangle in which it appeared, which gives both these counts
+and the last piece that uses the entry. After a split at k, the slot counts
+of start k are formed in the next cycle and the remainder is placed in the
+cycle after. A piece that starts at triangle k > 0 takes its deltas in the
+order in which its vertices first appear from triangle k on, and maps its
+triangle indices to that order.
+
+The header vertex of a placed piece is read in the cycle in which the last
+field of the piece before it is formed, so pieces follow each other without
+a gap. With the field sequence idle, it is read in the placement cycle.
+
+An entry of one triangle compares its three vertices with each other in
+the cycle in which its triangle enters the feed. Its summary is then
+registered in the next cycle, while its vertices still pass the compare
+stage to the store. This holds when the store has room for the three
+vertices, and otherwise the entry waits for its last compare.
+
+``leaf_pack`` hands a closed line to ``lane_egress`` by halves. Fields of
+the next block may merge into the lower 512 bits from the cycle in which
+the egress takes the first beat, and into the upper bits once it takes the
+second. A piece that starts a block therefore merges its header in the
+cycle after the block before it closes.
+
+11.3 Unshared stream
+--------------------
+
+The unshared stream (section 12) sends treelets of 32 binary nodes with
+32 leaves of four triangles that share no vertex and one link, 161 beats
+each, with 32-bit deltas. Such a leaf needs 11 slots, so it is cut 2 + 2 from
+slot 0 into two pieces of 6 slots and 8 fields, and the next leaf, finding
+two free slots or fewer, moves to the next block. The table follows one
+leaf L whose 16 fields merge in cycles 1 to 16, and the next leaf L + 1.
+
+============ ==================================================================
+Cycles       Work
+============ ==================================================================
+-1 to 4      Vertex stage reads L's 6 prefix vertices (header and 5 deltas)
+0 to 5       L + 1's triangles 0 and 1 are compared into the freed entries
+7 to 12      Vertex stage reads L's 6 remainder vertices
+8 to 13      L + 1's triangles 2 and 3 are compared into the freed entries
+14           L + 1's summary is registered
+15           L + 1 is placed, and its header vertex is read while L's last
+             triangle field is formed
+17           L + 1's header merges
+============ ==================================================================
+
+A leaf therefore takes 16 cycles. The store's 12 entries carry the next
+leaf exactly, so the compare stage, not the read, sets the pace: each
+triangle of L + 1 is read when the one before it enters the feed, and it
+reaches the read register at least two cycles before the compare stage has
+a free entry for it, except that triangle 1 arrives one cycle before and its
+compares end two cycles before the entries for triangle 2 free. A read
+granted up to two cycles late therefore costs no cycle.
+
+A treelet takes 32 x 16 + 1 = 513 cycles of fields. While the next treelet
+streams into the other slot, its 128 triangle beats take 192 cycles, and
+the 64 free cycles among them serve up to 64 reads, where 192 cycles of
+fields need 48. A read waits at most two cycles for a free cycle, so the
+burst costs no cycle, and a treelet takes about 513 cycles plus a few at
+its ends for 161 beats, about 0.30 beats per cycle per lane. The gaps cap
+the input bus at 161 / 225 = 0.72 beats per cycle on this stream, 0.36 per
+lane, above the goal. Without the gaps the write burst would stop the leaf
+unit for 128 cycles less the 16 fields that the store carries, plus about
+17 cycles to read and scan the first leaf afterwards, about 642 cycles, or
+0.25 beats per cycle with no margin. With more than two lanes the cap would
+fall below the requirement's one beat in four cycles per lane, so the gaps
+suit ``LANES`` = 2 only.
+
+11.4 Reference workload
+-----------------------
+
+On the reference mix (section 12) a treelet has on average 20 binary nodes,
+18.4 leaves of 2.5 triangles and 2.6 links, about 67 beats. A strip leaf of
+T triangles has T + 2 vertices and 2T + 2 fields, and a split adds a header
+and repeats the two vertices shared across the cut, two more fields. With
+about half the leaves split, the leaf unit forms about 150 fields per
+treelet, 2.2 cycles per beat, and ``collapse`` takes about 120 cycles in its
+20 opens. The read slots cap the input at about 67 / 90 = 0.74 beats per
+cycle. The lane rate on the mix is therefore set by collapse, the box
+quantizer and the bus, and the measured figure is given in the README.
+
+11.5 One-triangle leaf latency
+------------------------------
 
 The latency of a one-triangle leaf runs from the cycle in which the read of
 its triangle is granted, counted as cycle 1, to the cycle in which its last
-field merges into the block register of ``leaf_pack``. Without contention
-(read grant, ``pos_ready`` and ``blk_ready`` high, no other entry in the
-unit) it must be at most 12 cycles. The leaf unit's own bench measures 10,
-11 and 12 cycles for leaves of one, two and three distinct vertices, over
-1,280 leaves at every slot of a block, and fails above 12. A lone leaf
-needs no more of the leaf queue than its own entry, so the queue's 16
-entries, the leaf and link children of two 8-wide nodes, follow from the
-collapse unit handing out up to eight entries per node while the leaf unit
-works through the previous node's entries. A full queue holds the collapse
-unit through ``leaf_ready`` and loses no entry.
+field merges into the line. Without contention (read grant, ``pos_ready``
+and ``blk_ready`` high, no other entry in the unit) it is 11 cycles, as the
+table shows for three distinct vertices.
+
+======= =======================================================================
+Cycle   Work
+======= =======================================================================
+1       Read granted
+4       Triangle in the read register and the feed. The three vertices are
+        compared with each other, and vertex 0 enters the compare stage.
+5       Summary registered. Vertex 0 written to the store.
+6       Placement and position. Header vertex read. Vertex 1 written.
+7       Header formed. Vertex 1 read. Vertex 2 and the record written.
+8       Header merges. Delta 1 formed. Vertex 2 read.
+9       Delta 1 merges. Delta 2 formed.
+10      Delta 2 merges. Triangle field formed.
+11      Triangle field merges.
+======= =======================================================================
+
+The limit is 12 cycles, and an assertion in ``leaf_comp`` fails when a lone
+one-triangle leaf takes longer.
+
+``collapse`` hands leaf entries to ``leaf_comp`` through a queue of 16
+entries, sized from this latency. The most entries that one 8-wide node
+hands out is eight, and a node of eight leaf children takes collapse six
+opens of six cycles, 36 cycles, to select. A run of one-triangle leaves
+passes the leaf unit at one every four cycles (four fields), each in 11
+cycles, so the eighth leaf of a node has merged its last field 11 + 7 x 4
+= 39 cycles after the first leaf's read, and its entry left the queue
+before that, at its placement 5 cycles after its read, 33 cycles after the
+first. That is within the 36 cycles in which collapse selects the next
+node of eight, so the queue holds the entries of at most two nodes, 16.
 
 12. Reference workload
 ======================
@@ -589,10 +736,10 @@ lane must take at least 0.245 beats per cycle.
 
 The unshared stream is measured the same way. Each treelet has 32 binary
 nodes and 33 external children, one of them a link and the others leaves
-of four triangles that share no vertex, with deltas that need 32 bits, so
-that every leaf splits. The ``unshared_rate`` run sends 108 such treelets
-and prints ``FIGURE unshared_lane_beats_per_cycle``, which must also be at
-least 0.245.
+of four triangles that share no vertex, with deltas that need 32 bits.
+The bench's ``unshared_rate`` run prints
+``FIGURE unshared_lane_beats_per_cycle``, which must also be at least
+0.245.
 
 13. Floorplan
 =============
