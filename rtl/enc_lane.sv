@@ -253,6 +253,7 @@ module enc_lane
   logic                   pos_ready;
   logic [9:0]             pos_value;
   logic                   blk_valid;
+  logic                   blk_low_taken;
   logic                   blk_ready;
   logic [RECORD_BITS-1:0] blk_data;
   logic [6:0]             blk_index;
@@ -280,6 +281,7 @@ module enc_lane
     .pos_ready         (pos_ready),
     .pos_value         (pos_value),
     .blk_valid         (blk_valid),
+    .blk_low_taken     (blk_low_taken),
     .blk_ready         (blk_ready),
     .blk_data          (blk_data),
     .blk_index         (blk_index),
@@ -321,6 +323,7 @@ module enc_lane
     .pos_ready               (pos_ready),
     .pos_value               (pos_value),
     .blk_valid               (blk_valid),
+    .blk_low_taken           (blk_low_taken),
     .blk_ready               (blk_ready),
     .blk_data                (blk_data),
     .blk_index               (blk_index),

@@ -32,6 +32,7 @@ module lane_egress
   output logic                      pos_ready,
   input  logic [9:0]                pos_value,
   input  logic                      blk_valid,
+  output logic                      blk_low_taken,
   output logic                      blk_ready,
   input  logic [RECORD_BITS-1:0]    blk_data,
   input  logic [6:0]                blk_index,
@@ -288,9 +289,11 @@ module lane_egress
     end
   end
 
-  // Both beats of a block come straight from leaf_comp's line, which holds
-  // until blk_ready
-  assign blk_ready = block_second;
+  // Both beats of a block come straight from leaf_comp's line. Its lower
+  // half may take the next block's fields once the first beat is taken, and
+  // its upper half once blk_ready.
+  assign blk_low_taken = block_first;
+  assign blk_ready     = block_second;
 
   assign block_addr = hdr_leaf_base[blk_slot] + {34'd0, blk_index};
 
@@ -331,8 +334,10 @@ module lane_egress
       rec_addr <= {record_addr, 1'b0};
     end
     if (block_first) begin
-      rec_data <= blk_data[BEAT_BITS-1:0];
-      rec_addr <= {block_addr, 1'b0};
+      rec_data        <= blk_data[BEAT_BITS-1:0];
+      rec_addr        <= {block_addr, 1'b0};
+      rec_treelet_end <= blk_end;
+      rec_slot        <= blk_slot;
     end
     if (node_second) begin
       rec_data        <= node_record[RECORD_BITS-1:BEAT_BITS];
@@ -341,10 +346,8 @@ module lane_egress
       rec_slot        <= record_slot;
     end
     if (block_second) begin
-      rec_data        <= blk_data[RECORD_BITS-1:BEAT_BITS];
-      rec_addr[0]     <= 1'b1;
-      rec_treelet_end <= blk_end;
-      rec_slot        <= blk_slot;
+      rec_data    <= blk_data[RECORD_BITS-1:BEAT_BITS];
+      rec_addr[0] <= 1'b1;
     end
   end
 

@@ -40,6 +40,7 @@ module leaf_comp
 
   // Leaf blocks
   output logic          blk_valid,
+  input  logic          blk_low_taken,
   input  logic          blk_ready,
   output logic [1023:0] blk_data,
   output logic [6:0]    blk_index,
@@ -829,6 +830,7 @@ module leaf_comp
     .field_block       (field_block),
     .field_treelet     (field_treelet),
     .blk_valid         (blk_valid),
+    .blk_low_taken     (blk_low_taken),
     .blk_ready         (blk_ready),
     .blk_data          (blk_data),
     .blk_index         (blk_index),

@@ -26,6 +26,7 @@ module leaf_pack (
 
   // Leaf blocks
   output logic          blk_valid,
+  input  logic          blk_low_taken,
   input  logic          blk_ready,
   output logic [1023:0] blk_data,
   output logic [6:0]    blk_index,
@@ -66,16 +67,22 @@ module leaf_pack (
   // Every field is a whole number of bytes, so the field moves by bytes within
   // a 256-bit window, and the window is merged into two 128-bit words.
   //
-  // The line is the block register. A complete line stays until the egress
-  // takes it, and a field for the next block merges into an empty line in the
-  // cycle in which it is taken. A piece moved to the next block closes the
-  // line in the cycle in which its header enters the field register, so the
-  // move costs no cycle.
+  // The line is the block register. A complete line goes to the egress by
+  // halves: the lower half is cleared in the cycle in which the egress takes
+  // the first beat, and the upper half with the second. Fields of the next
+  // block merge into a half from the cycle in which it is cleared, so a
+  // piece that starts the next block waits for no hand-off. A piece moved
+  // to the next block closes the line in the cycle in which its header
+  // enters the field register.
 
   logic [255:0]  window;
   logic [2:0]    word;
   logic [1023:0] placed;
+  logic          high_held;
+  logic          low_busy;
+  logic          high_busy;
   logic          hold;
+  logic          merge;
 
   assign window = {128'd0, field_data} << {position[6:3], 3'd0};
   assign word = position[9:7];
@@ -89,21 +96,40 @@ module leaf_pack (
     end
   end
 
-  assign hold = field_valid && blk_valid && !blk_ready;
+  // The upper half still belongs to the block before from the close until
+  // the egress takes the second beat
+  assign low_busy = blk_valid && !blk_low_taken;
+  assign high_busy = (blk_valid || high_held) && !blk_ready;
+  assign hold = field_valid && (low_busy || (high_busy && offset_next > 11'd512));
   assign advance = !hold;
+  assign merge = field_valid && !hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       blk_data <= 1024'd0;
+    end else begin
+      blk_data[511:0] <= (blk_low_taken ? 512'd0 : blk_data[511:0]) | (merge ? placed[511:0] : 512'd0);
+      blk_data[1023:512] <= (blk_ready ? 512'd0 : blk_data[1023:512]) | (merge ? placed[1023:512] : 512'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       blk_valid <= 1'b0;
-    end else if (field_valid && !hold) begin
-      blk_data <= (blk_valid ? 1024'd0 : blk_data) | placed;
-      blk_valid <= field_end_block || field_close;
-    end else if (!field_valid && field_close && !blk_valid) begin
-      blk_valid <= 1'b1;
-    end else if (blk_valid && blk_ready) begin
-      blk_data <= 1024'd0;
-      blk_valid <= 1'b0;
+      high_held <= 1'b0;
+    end else begin
+      if (merge && (field_end_block || field_close)) begin
+        blk_valid <= 1'b1;
+      end else if (!field_valid && field_close && !blk_valid) begin
+        blk_valid <= 1'b1;
+      end else if (blk_low_taken) begin
+        blk_valid <= 1'b0;
+      end
+      if (blk_low_taken) begin
+        high_held <= 1'b1;
+      end else if (blk_ready) begin
+        high_held <= 1'b0;
+      end
     end
   end
 
@@ -112,7 +138,7 @@ module leaf_pack (
       blk_index <= 7'd0;
       blk_slot <= 1'b0;
       blk_end <= 1'b0;
-    end else if (field_valid && !hold) begin
+    end else if (merge) begin
       blk_index <= field_block;
       blk_slot <= field_treelet;
       blk_end <= field_blk_end;
