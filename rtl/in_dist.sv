@@ -264,6 +264,15 @@ module in_dist
   assign beat_in_order = (cur_code == expected_code) & (cur_last == expect_last);
   assign lane_ready    = pick_found_q & ~header_sent_q;
 
+  // Triangle beat rests
+  // A lane's triangle writes take the only port of its triangle buffer.
+  // After two triangle beats in a row the bus rests for one cycle, which
+  // the lane's leaf unit uses for a read while it encodes its other slot.
+  logic [1:0] triangle_run;
+  logic       triangle_rest;
+
+  assign triangle_rest = &triangle_run;
+
   logic                 send;
   logic                 send_last;
   logic                 send_good;
@@ -288,7 +297,10 @@ module in_dist
     stray_beat   = 1'b0;
     treelet_done = 1'b0;
     if (cur_valid) begin
-      if (in_treelet) begin
+      if (in_treelet && beat_in_order && !expect_node && triangle_rest) begin
+        send = 1'b0;
+      end
+      else if (in_treelet) begin
         send = 1'b1;
         if (beat_in_order) begin
           // Next beat of the treelet
@@ -336,6 +348,15 @@ module in_dist
     end
     if (treelet_done | order_error) begin
       in_treelet_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      triangle_run <= 2'b00;
+    end
+    else begin
+      triangle_run <= {triangle_run[0], send_beat & ~expect_node};
     end
   end
 
@@ -408,13 +429,15 @@ module in_dist
   // The beat in the boundary register and the one that may be taken at this
   // edge both need an entry. bu_ready stays high with one entry in use only
   // when the next head surely leaves in the next cycle: every beat but a
-  // header does, and so does a header outside a treelet that is dropped or
-  // finds a lane ready.
+  // header or a triangle beat that meets a rest does, and so does a header
+  // outside a treelet that is dropped or finds a lane ready.
   logic [1:0] fill;
+  logic       next_rest;
   logic       next_leaves;
 
   assign fill        = 2'(skid_valid_next[0]) + 2'(skid_valid_next[1]) + 2'(ready_q);
-  assign next_leaves = (next_code != BEAT_HEADER)
+  assign next_rest   = triangle_run[0] & send_beat & ~expect_node;
+  assign next_leaves = ((next_code != BEAT_HEADER) & ~((next_code == BEAT_TRIANGLE) & next_rest))
                      | (~in_treelet_next & (~next_header_ok | next_last | (pick_found & ~send_header)));
 
   always_ff @(posedge clk) begin
