@@ -3,11 +3,10 @@
 // Leaf reads, vertex scan, placement and field forming
 // ============================================================================
 
-// No triangle is kept after its scan. The vertex store holds the vertex
-// lists of the pieces from the one whose fields are being formed to the one
-// being scanned. A piece is placed as soon as it is scanned, before any of its
-// fields is formed (spec 8.3). The rest of a split leaf is read again and
-// scanned as a piece of its own.
+// Every triangle is read and scanned once. The scan keeps what a split
+// remainder needs, so pieces are placed from the entry's summary and emitted
+// from the one copy of its vertices in the store (spec 8.3, 11.2). Reads run
+// ahead into the next entries and are never cancelled.
 
 module leaf_comp
   import bvh_pkg::*;
@@ -56,6 +55,29 @@ module leaf_comp
     return (sum >= 5'(ENTRIES)) ? 4'(sum - 5'(ENTRIES)) : sum[3:0];
   endfunction
 
+  // Bytes of the three deltas of one vertex at the given width codes
+  function automatic logic [3:0] width_bytes(input logic [5:0] codes);
+    logic [3:0] bytes;
+    bytes = 4'd0;
+    for (int a = 0; a < 3; a++) begin
+      case (codes[2*a +: 2])
+        2'd0: bytes = bytes;
+        2'd1: bytes = bytes + 4'd1;
+        2'd2: bytes = bytes + 4'd2;
+        default: bytes = bytes + 4'd4;
+      endcase
+    end
+    return bytes;
+  endfunction
+
+  // Slots of a piece of j triangles and `count` vertices:
+  // ceil((128 + 8 bytes (count - 1) + 48 j) / 128) (spec 8.2)
+  function automatic logic [3:0] piece_slots_of(input logic [5:0] codes, input logic [3:0] count, input int j);
+    logic [7:0] ceiling;
+    ceiling = 8'd31 + 8'(6 * j) + 8'(count - 4'd1) * 8'(width_bytes(codes));
+    return ceiling[7:4];
+  endfunction
+
   // ==========================================================================
   // Entry queue
   // ==========================================================================
@@ -77,9 +99,7 @@ module leaf_comp
   logic          entry_link;
   logic          entry_end;
   logic          entry_slot;
-  logic [6:0]    entry_first;
   logic [2:0]    entry_count;
-  logic [2:0]    entry_format;
   logic [40:0]   entry_target;
 
   logic          entry_release;
@@ -98,8 +118,8 @@ module leaf_comp
     end
   end
 
-  // The fields that steer the placement are reset, since the placement
-  // looks at entry 0 while the queue is empty
+  // The fields that steer the reads and the placement are reset, since both
+  // look at entries past the count
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE; i++) begin
       if (rst) begin
@@ -120,15 +140,27 @@ module leaf_comp
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE; i++) begin
-      if (push && push_position == 2'(i)) begin
+      if (rst) begin
+        queue_slot[i] <= 1'b0;
+        queue_first[i] <= 7'd0;
+        queue_format[i] <= 3'd0;
+      end else if (push && push_position == 2'(i)) begin
         queue_slot[i] <= leaf_slot;
         queue_first[i] <= leaf_first;
         queue_format[i] <= leaf_format;
-        queue_target[i] <= leaf_target;
       end else if (entry_release && i < QUEUE - 1) begin
         queue_slot[i] <= queue_slot[i+1];
         queue_first[i] <= queue_first[i+1];
         queue_format[i] <= queue_format[i+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE; i++) begin
+      if (push && push_position == 2'(i)) begin
+        queue_target[i] <= leaf_target;
+      end else if (entry_release && i < QUEUE - 1) begin
         queue_target[i] <= queue_target[i+1];
       end
     end
@@ -138,151 +170,102 @@ module leaf_comp
   assign entry_link = queue_link[0];
   assign entry_end = queue_end[0];
   assign entry_slot = queue_slot[0];
-  assign entry_first = queue_first[0];
   assign entry_count = queue_count_triangles[0];
-  assign entry_format = queue_format[0];
   assign entry_target = queue_target[0];
 
   // ==========================================================================
   // Triangle reads
   // ==========================================================================
 
-  // Reads of a piece are spaced so that each triangle arrives as the scan
-  // takes the last vertex it needs from the one before: two cycles after a
-  // piece's first triangle, three after any other, and four after a piece's
-  // last. Each read claims three entries of the vertex store. Once the piece
-  // at the head is read, the first piece of the next entry is read and
-  // scanned ahead; a split of the head piece cancels that work.
+  // The read stage walks the queued entries in order, skipping links. A read
+  // is issued when none is in flight and the read register is empty or hands
+  // its triangle to the feed in that cycle, so its data never lands on a
+  // triangle still waiting there. The request goes straight to the buffer,
+  // whose macro input registers take it.
 
-  logic [1:0]    piece_start;
-  logic [2:0]    read_next;
-  logic [2:0]    ahead_next;
-  logic [3:0]    claim;
-  logic [3:0]    record_claim;
-  logic [1:0]    gap;
-  logic          request_valid;
-  logic [7:0]    request_addr;
-  logic          request_first;
-  logic          request_last;
-  logic [2:0]    request_format;
-  logic          read_head;
-  logic          read_ahead;
-  logic          read_issue;
-  logic          request_taken;
-  logic          trim;
+  logic [1:0]    read_position;
+  logic [1:0]    read_next;
+  logic          read_exists;
+  logic          read_link;
+  logic          read_slot;
+  logic [6:0]    read_first;
+  logic [2:0]    read_count;
+  logic [2:0]    read_format;
+  logic          read_skip;
+  logic          read_take;
+  logic          read_done;
+  logic          scan_waiting;
+  logic          scan_entering;
 
-  assign read_head = entry_valid
-                     && !entry_link
-                     && read_next < entry_count;
-  // The read-ahead takes the first entry after the head that is not a link
-  logic [1:0]    ahead;
-  logic          ahead_slot;
-  logic [6:0]    ahead_first;
-  logic [2:0]    ahead_count;
-  logic [2:0]    ahead_format;
-
-  always_comb begin
-    if (queue_count >= 2'd2 && !queue_link[1]) begin
-      ahead = 2'd1;
-    end else if (queue_count == 2'd3 && !queue_link[2]) begin
-      ahead = 2'd2;
-    end else begin
-      ahead = 2'd0;
-    end
-  end
-
-  // The read-ahead fields are used only while ahead is 1 or 2
-  assign ahead_slot = (ahead == 2'd2) ? queue_slot[2] : queue_slot[1];
-  assign ahead_first = (ahead == 2'd2) ? queue_first[2] : queue_first[1];
-  assign ahead_count = (ahead == 2'd2) ? queue_count_triangles[2] : queue_count_triangles[1];
-  assign ahead_format = (ahead == 2'd2) ? queue_format[2] : queue_format[1];
-
-  assign read_ahead = entry_valid
-                      && !read_head
-                      && ahead != 2'd0
-                      && ahead_next < ahead_count;
-  assign read_issue = (read_head || read_ahead)
-                      && !trim
-                      && !request_valid
-                      && gap <= 2'd1
-                      && claim <= 4'(ENTRIES - 3)
-                      && record_claim <= 4'd7;
-  assign request_taken = request_valid && tri_rd_grant;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      request_valid <= 1'b0;
-      gap <= 2'd0;
-    end else begin
-      if (read_issue) begin
-        request_valid <= 1'b1;
-      end else if (request_taken || trim) begin
-        request_valid <= 1'b0;
-      end
-      if (request_taken) begin
-        gap <= request_last ? 2'd3 : (request_first ? 2'd1 : 2'd2);
-      end else if (gap != 2'd0) begin
-        gap <= gap - 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      request_addr <= 8'd0;
-    end else if (read_issue && read_head) begin
-      request_addr <= {entry_slot, entry_first + 7'(read_next)};
-    end else if (read_issue) begin
-      request_addr <= {ahead_slot, ahead_first + 7'(ahead_next)};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_issue && read_head) begin
-      request_first <= read_next[1:0] == piece_start;
-      request_last <= read_next == entry_count - 3'd1;
-      request_format <= entry_format;
-    end else if (read_issue) begin
-      request_first <= ahead_next == 3'd0;
-      request_last <= ahead_next == ahead_count - 3'd1;
-      request_format <= ahead_format;
-    end
-  end
-
-  assign tri_rd_valid = request_valid;
-  assign tri_rd_addr = request_addr;
-
-  // Read tags, aligned with the data three cycles after the grant. A cancel
-  // drops the tags, and the data of a dropped read is ignored.
   logic          tag_read  [3];
-  logic          tag_valid [3];
   logic          tag_first [3];
   logic          tag_last  [3];
+  logic [1:0]    tag_index [3];
+  logic          tag_single [3];
   logic [2:0]    tag_format [3];
 
+  assign read_exists = 2'(read_position) < queue_count;
+  assign read_link = queue_link[read_position == 2'd3 ? 2'd0 : read_position];
+  assign read_slot = queue_slot[read_position == 2'd3 ? 2'd0 : read_position];
+  assign read_first = queue_first[read_position == 2'd3 ? 2'd0 : read_position];
+  assign read_count = queue_count_triangles[read_position == 2'd3 ? 2'd0 : read_position];
+  assign read_format = queue_format[read_position == 2'd3 ? 2'd0 : read_position];
+
+  assign read_skip = read_exists && read_link;
+  assign tri_rd_valid = read_exists
+                        && !read_link
+                        && !tag_read[0]
+                        && !tag_read[1]
+                        && (!scan_waiting || scan_entering);
+  assign tri_rd_addr = {read_slot, read_first + 7'(read_next)};
+  assign read_take = tri_rd_valid && tri_rd_grant;
+  assign read_done = read_take && {1'b0, read_next} == read_count - 3'd1;
+
+  // A release shifts the queue under the read position
+  logic [1:0]    read_moved;
+
+  assign read_moved = read_position + 2'(read_skip || read_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_position <= 2'd0;
+    end else if (read_skip || read_done || entry_release) begin
+      read_position <= read_moved - 2'(entry_release && read_moved != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_next <= 2'd0;
+    end else if (read_take) begin
+      read_next <= read_done ? 2'd0 : read_next + 2'd1;
+    end
+  end
+
+  // Read tags, aligned with the data three cycles after the grant
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < 3; i++) begin
         tag_read[i] <= 1'b0;
-        tag_valid[i] <= 1'b0;
       end
     end else begin
-      tag_read[0] <= request_taken;
+      tag_read[0] <= read_take;
       tag_read[1] <= tag_read[0];
       tag_read[2] <= tag_read[1];
-      tag_valid[0] <= request_taken && !trim;
-      tag_valid[1] <= tag_valid[0] && !trim;
-      tag_valid[2] <= tag_valid[1] && !trim;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_first[0] <= request_first;
-    tag_last[0] <= request_last;
-    tag_format[0] <= request_format;
+    tag_first[0] <= read_next == 2'd0;
+    tag_last[0] <= {1'b0, read_next} == read_count - 3'd1;
+    tag_index[0] <= read_next;
+    tag_single[0] <= read_count == 3'd1;
+    tag_format[0] <= read_format;
     for (int i = 1; i < 3; i++) begin
       tag_first[i] <= tag_first[i-1];
       tag_last[i] <= tag_last[i-1];
+      tag_index[i] <= tag_index[i-1];
+      tag_single[i] <= tag_single[i-1];
       tag_format[i] <= tag_format[i-1];
     end
   end
@@ -291,83 +274,168 @@ module leaf_comp
   // Vertex scan
   // ==========================================================================
 
-  logic          step_shared;
-  logic          shared_return;
-  logic          scan_valid;
-  logic [5:0]    scan_widths;
-  logic [15:0]   scan_slots;
-  logic [15:0]   scan_extra;
-  logic [3:0]    vertex_head;
-  logic [95:0]   vertex_data;
-  logic [2:0]    record_head;
-  logic [43:0]   record_data;
+  logic          scan_done;
+  logic          scan_take;
+  logic [23:0]   scan_codes;
+  logic [39:0]   scan_counts;
   logic [3:0]    scan_entry;
   logic [2:0]    scan_record;
-  logic          out_take;
-  logic [3:0]    trim_vertex_tail;
-  logic [2:0]    trim_record_tail;
+  logic [3:0]    vertex_index;
+  logic [95:0]   vertex_data;
+  logic [1:0]    vertex_last;
+  logic          vertex_free;
+  logic [43:0]   record_data;
+  logic [2:0]    walk_index;
+  logic [11:0]   walk_data;
+  logic [2:0]    base_index;
+  logic [3:0]    base_data;
+  logic          record_pop;
 
   vertex_scan u_vertex_scan (
-    .clk              (clk),
-    .rst              (rst),
-    .in_valid         (tag_valid[2]),
-    .in_triangle      (tri_rd_data),
-    .in_first         (tag_first[2]),
-    .in_last          (tag_last[2]),
-    .in_sharing       (tag_format[2][0]),
-    .in_minimum       (tag_format[2][2:1]),
-    .cancel           (trim),
-    .step_shared      (step_shared),
-    .out_valid        (scan_valid),
-    .out_take         (out_take),
-    .out_widths       (scan_widths),
-    .out_slots        (scan_slots),
-    .out_extra        (scan_extra),
-    .out_entry        (scan_entry),
-    .out_record       (scan_record),
-    .vertex_head      (vertex_head),
-    .vertex_data      (vertex_data),
-    .record_head      (record_head),
-    .record_data      (record_data),
-    .trim             (trim),
-    .trim_vertex_tail (trim_vertex_tail),
-    .trim_record_tail (trim_record_tail)
+    .clk          (clk),
+    .rst          (rst),
+    .in_valid     (tri_rd_data_valid),
+    .in_triangle  (tri_rd_data),
+    .in_first     (tag_first[2]),
+    .in_last      (tag_last[2]),
+    .in_index     (tag_index[2]),
+    .in_single    (tag_single[2]),
+    .in_sharing   (tag_format[2][0]),
+    .in_minimum   (tag_format[2][2:1]),
+    .waiting      (scan_waiting),
+    .entering     (scan_entering),
+    .scan_done    (scan_done),
+    .scan_take    (scan_take),
+    .sum_codes    (scan_codes),
+    .sum_counts   (scan_counts),
+    .sum_entry    (scan_entry),
+    .sum_record   (scan_record),
+    .vertex_index (vertex_index),
+    .vertex_data  (vertex_data),
+    .vertex_last  (vertex_last),
+    .vertex_free  (vertex_free),
+    .free_index   (vertex_index),
+    .record_data  (record_data),
+    .walk_index   (walk_index),
+    .walk_data    (walk_data),
+    .base_index   (base_index),
+    .base_data    (base_data),
+    .record_pop   (record_pop)
   );
+
+  // ==========================================================================
+  // Entry summary
+  // ==========================================================================
+
+  // The summary of the first entry that is not a link and not yet fully
+  // placed. Counts are by start k and last triangle t >= k, in the order
+  // (0,0) (0,1) (0,2) (0,3) (1,1) (1,2) (1,3) (2,2) (2,3) (3,3).
+  logic          summary_valid;
+  logic [23:0]   summary_codes;
+  logic [39:0]   summary_counts;
+  logic [3:0]    summary_entry;
+  logic [2:0]    summary_record;
+
+  function automatic logic [3:0] count_of(input logic [39:0] counts, input logic [1:0] start, input logic [1:0] last);
+    logic [3:0] place;
+    case (start)
+      2'd0: place = {2'd0, last};
+      2'd1: place = 4'd3 + {2'd0, last};
+      2'd2: place = 4'd5 + {2'd0, last};
+      default: place = 4'd9;
+    endcase
+    return (place > 4'd9) ? 4'd0 : counts[4*place +: 4];
+  endfunction
+
+  assign scan_take = scan_done && !summary_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      summary_valid <= 1'b0;
+    end else if (scan_take || (entry_release && !entry_link)) begin
+      summary_valid <= scan_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      summary_codes <= 24'd0;
+      summary_counts <= 40'd0;
+      summary_entry <= 4'd0;
+      summary_record <= 3'd0;
+    end else if (scan_take) begin
+      summary_codes <= scan_codes;
+      summary_counts <= scan_counts;
+      summary_entry <= scan_entry;
+      summary_record <= scan_record;
+    end
+  end
 
   // ==========================================================================
   // Placement
   // ==========================================================================
 
-  // A piece is placed as soon as it is scanned and the piece ahead of it is
-  // placed. One placed piece can wait for the field sequence; when the
-  // sequence is idle the placed piece starts at once.
+  // The slot counts of the head piece's prefixes are registered: those of
+  // start 0 as the summary is taken, and those of a remainder in the cycle
+  // after its split.
 
   logic [2:0]    slot_state;
   logic [6:0]    block_state;
-  logic          advance;
-  logic          sequence_active;
-  logic          held_valid;
-  logic          held_start;
-  logic          direct_start;
-
-  logic          piece_ready;
+  logic [1:0]    piece_start;
   logic          piece_opening;
   logic [2:0]    piece_count;
   logic [1:0]    piece_last;
   logic [3:0]    slots [4];
-  logic [3:0]    extra [4];
+  logic          slots_valid;
+  logic          slots_load;
+  logic [3:0]    taken_slots [4];
+  logic [3:0]    start_slots [4];
   logic          fits_here [4];
   logic          fits_fresh [4];
+  logic          piece_ready;
+  logic          held_valid;
+  logic          held_start;
 
-  assign piece_ready = entry_valid && (entry_link || scan_valid);
   assign piece_opening = piece_start == 2'd0;
   assign piece_count = entry_count - {1'b0, piece_start};
   assign piece_last = 2'(piece_count - 3'd1);
 
+  assign slots_load = scan_take || (summary_valid && !slots_valid);
+
+  // Both candidates are formed in full and chosen last, since the take
+  // arrives late in the cycle
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      taken_slots[j] = piece_slots_of(scan_codes[5:0], scan_counts[4*j +: 4], j + 1);
+      start_slots[j] = piece_slots_of(summary_codes[6*piece_start +: 6],
+                                      count_of(summary_counts, piece_start, piece_start + 2'(j)), j + 1);
+    end
+  end
+
+  // The slot counts belong to the summary's entry: a split or that entry's
+  // release makes them stale, and a link's release leaves them
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slots_valid <= 1'b0;
+    end else if (slots_load || (place_go && !place_whole) || (entry_release && !entry_link)) begin
+      slots_valid <= slots_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (rst) begin
+        slots[j] <= 4'd0;
+      end else if (slots_load) begin
+        slots[j] <= scan_take ? taken_slots[j] : start_slots[j];
+      end
+    end
+  end
+
+  assign piece_ready = entry_valid && (entry_link || (summary_valid && slots_valid));
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slots[k] = scan_slots[4*k +: 4];
-      extra[k] = scan_extra[4*k +: 4];
       fits_here[k] = {1'b0, slot_state} + {1'b0, slots[k]} <= 5'd8;
       fits_fresh[k] = slots[k] <= 4'd8;
     end
@@ -448,17 +516,6 @@ module leaf_comp
                     && (!held_valid || held_start)
                     && (!piece_opening || !pos_valid || pos_ready);
   assign entry_release = place_go && place_whole;
-  assign out_take = place_go && !entry_link;
-
-  logic [3:0]    take_extra;
-
-  assign take_extra = extra[2'(place_take - 3'd1)];
-
-  // Split: the store drops the vertices and triangles after the prefix, and
-  // everything read ahead
-  assign trim = place_go && !place_whole;
-  assign trim_vertex_tail = ring_add(scan_entry, take_extra + 4'd1);
-  assign trim_record_tail = scan_record + place_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -486,46 +543,38 @@ module leaf_comp
     end
   end
 
-  // Piece state of the entry at the head and of the read-ahead. The start of
-  // the head piece has a block of its own: a release and a split are
-  // exclusive, and two exclusive branches in one chain leave the equivalence
-  // reference a select with an unknown default.
-  always_ff @(posedge clk) begin
-    if (rst || entry_release) begin
-      piece_start <= 2'd0;
-    end else if (trim) begin
-      piece_start <= piece_start + 2'(place_take);
-    end
-  end
-
+  // A release and a split are exclusive, so the start has one enable and a
+  // two-way select
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_next <= 3'd0;
-      ahead_next <= 3'd0;
-    end else if (entry_release) begin
-      if (ahead == 2'd1) begin
-        read_next <= ahead_next + 3'(read_issue && read_ahead);
-        ahead_next <= 3'd0;
-      end else begin
-        read_next <= 3'd0;
-        ahead_next <= ahead_next + 3'(read_issue && read_ahead);
-      end
-    end else if (trim) begin
-      read_next <= {1'b0, piece_start + 2'(place_take)};
-      ahead_next <= 3'd0;
-    end else if (read_issue && read_head) begin
-      read_next <= read_next + 3'd1;
-    end else if (read_issue) begin
-      ahead_next <= ahead_next + 3'd1;
+      piece_start <= 2'd0;
+    end else if (place_go) begin
+      piece_start <= place_whole ? 2'd0 : piece_start + 2'(place_take);
     end
   end
 
-  // Placed piece waiting for the field sequence
+  // Piece as placed: its vertex count, widths, and the list index of its
+  // base vertex, vertex 0 of its first triangle
+  logic [3:0]    place_count;
+  logic [5:0]    place_codes;
+  logic [2:0]    place_end;
+  logic [3:0]    place_base;
+
+  assign place_end = {1'b0, piece_start} + place_take;
+  assign place_count = count_of(summary_counts, piece_start, 2'(place_end - 3'd1));
+  assign place_codes = summary_codes[6*piece_start +: 6];
+  assign base_index = summary_record + 3'(piece_start);
+  assign place_base = piece_opening ? 4'd0 : base_data;
+
+  // Placed piece waiting for the field sequence. Its header vertex may
+  // already sit in the vertex register.
   logic          held_link;
   logic [40:0]   held_target;
   logic [2:0]    held_take;
-  logic [3:0]    held_extra;
-  logic [5:0]    held_widths;
+  logic [1:0]    held_start_triangle;
+  logic [2:0]    held_end;
+  logic [3:0]    held_count;
+  logic [5:0]    held_codes;
   logic          held_continued;
   logic [2:0]    held_slot;
   logic [6:0]    held_block;
@@ -533,27 +582,51 @@ module leaf_comp
   logic          held_end_block;
   logic          held_blk_end;
   logic          held_treelet;
+  logic [3:0]    held_entry;
+  logic [2:0]    held_record;
+  logic [3:0]    held_base;
+  logic          held_read;
 
-  assign held_start = held_valid && !sequence_active && advance;
-  assign direct_start = place_go && !held_valid && !sequence_active && advance;
+  logic          header_go;
+  logic          direct_read;
+  logic          held_read_now;
+
+  // The held piece leaves when the field sequence forms its header
+  assign held_start = held_valid && header_go;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
-    end else if (place_go && !direct_start) begin
-      held_valid <= 1'b1;
-    end else if (held_start) begin
-      held_valid <= 1'b0;
+    end else if (place_go || held_start) begin
+      held_valid <= place_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (place_go && !direct_start) begin
+    if (rst) begin
+      held_link <= 1'b0;
+      held_take <= 3'd1;
+      held_start_triangle <= 2'd0;
+      held_end <= 3'd1;
+      held_count <= 4'd1;
+      held_codes <= 6'd0;
+      held_continued <= 1'b0;
+      held_slot <= 3'd0;
+      held_block <= 7'd0;
+      held_move <= 1'b0;
+      held_end_block <= 1'b0;
+      held_blk_end <= 1'b0;
+      held_treelet <= 1'b0;
+      held_entry <= 4'd0;
+      held_record <= 3'd0;
+      held_base <= 4'd0;
+    end else if (place_go) begin
       held_link <= entry_link;
-      held_target <= entry_target;
       held_take <= place_take;
-      held_extra <= take_extra;
-      held_widths <= scan_widths;
+      held_start_triangle <= piece_start;
+      held_end <= place_end;
+      held_count <= place_count;
+      held_codes <= place_codes;
       held_continued <= !place_whole;
       held_slot <= place_slot;
       held_block <= place_block;
@@ -561,6 +634,15 @@ module leaf_comp
       held_end_block <= place_end_block;
       held_blk_end <= place_blk_end;
       held_treelet <= entry_slot;
+      held_entry <= summary_entry;
+      held_record <= summary_record + 3'(piece_start);
+      held_base <= place_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (place_go) begin
+      held_target <= entry_target;
     end
   end
 
@@ -568,130 +650,225 @@ module leaf_comp
   // Field sequence
   // ==========================================================================
 
-  // The header or link field of a placed piece, then its deltas and its
-  // triangles
-  logic          start;
-  logic          start_link;
-  logic [40:0]   start_target;
-  logic [2:0]    start_take;
-  logic [3:0]    start_extra;
-  logic [5:0]    start_widths;
-  logic          start_continued;
-  logic [2:0]    start_slot;
-  logic [6:0]    start_block;
-  logic          start_move;
-  logic          start_end_block;
-  logic          start_blk_end;
-  logic          start_treelet;
+  // Three stages: the walk picks the list index of the next delta vertex,
+  // the vertex stage reads it from the store into the vertex register, and
+  // the field stage forms the field. The vertex register holds one vertex in
+  // field order: a piece's header vertex, then its delta vertices, then the
+  // next piece's header vertex, which is read while the fields before it are
+  // still being formed.
 
-  assign start = held_start || direct_start;
-  assign start_link = held_valid ? held_link : entry_link;
-  assign start_target = held_valid ? held_target : entry_target;
-  assign start_take = held_valid ? held_take : place_take;
-  assign start_extra = held_valid ? held_extra : take_extra;
-  assign start_widths = held_valid ? held_widths : scan_widths;
-  assign start_continued = held_valid ? held_continued : !place_whole;
-  assign start_slot = held_valid ? held_slot : place_slot;
-  assign start_block = held_valid ? held_block : place_block;
-  assign start_move = held_valid ? held_move : place_move;
-  assign start_end_block = held_valid ? held_end_block : place_end_block;
-  assign start_blk_end = held_valid ? held_blk_end : place_blk_end;
-  assign start_treelet = held_valid ? held_treelet : entry_slot;
+  logic          advance;
 
-  logic [3:0]    deltas_left;
-  logic [2:0]    triangles_left;
-  logic [5:0]    sequence_widths;
-  logic [6:0]    sequence_block;
-  logic          sequence_treelet;
-  logic          sequence_end_block;
-  logic          sequence_blk_end;
-  logic          issue_delta;
-  logic          issue_triangle;
-  logic          issue_last;
-  logic          header_go;
-  logic          head_advance;
+  // Field stage state of the piece whose fields are being formed
+  logic          form_active;
+  logic [3:0]    form_deltas;
+  logic [2:0]    form_triangles;
+  logic [5:0]    form_codes;
+  logic [6:0]    form_block;
+  logic          form_treelet;
+  logic          form_end_block;
+  logic          form_blk_end;
+  logic          form_mapped;
+  logic [95:0]   form_base;
 
-  assign header_go = start && !start_link;
-  assign issue_delta = sequence_active && deltas_left != 4'd0;
-  assign issue_triangle = sequence_active && deltas_left == 4'd0;
-  assign issue_last = issue_triangle && triangles_left == 3'd1;
-  assign head_advance = advance && (header_go || issue_delta);
+  // Vertex register
+  logic          vertex_valid;
+  logic          vertex_header;
+  logic [95:0]   vertex_value;
+
+  // Delta source of the piece whose deltas are being read
+  logic [3:0]    source_left;
+  logic [3:0]    source_entry;
+  logic [2:0]    source_end;
+  logic          source_mapped;
+
+  // Walk
+  logic          pick_valid;
+  logic [3:0]    pick_number;
+  logic [2:0]    walk_record;
+  logic [11:0]   seen;
+  logic [3:0]    map [ENTRIES];
+  logic [3:0]    map_next;
+
+  logic          form_delta;
+  logic          form_triangle;
+  logic          form_last;
+  logic          vertex_taken;
+  logic          vertex_open;
+  logic          delta_read;
+  logic          header_read;
+  logic          header_from_held;
+
+  // Field stage choice
+  assign form_delta = form_active && form_deltas != 4'd0;
+  assign form_triangle = form_active && form_deltas == 4'd0;
+  assign form_last = form_triangle && form_triangles == 3'd1;
+  assign header_go = advance
+                     && held_valid
+                     && !form_active
+                     && (held_link || (vertex_valid && vertex_header));
+  assign vertex_taken = advance && vertex_valid && (header_go ? !held_link : (form_delta && !vertex_header));
+  assign vertex_open = !vertex_valid || vertex_taken;
+
+  // Vertex stage: the next delta of the piece being read, else the header of
+  // the held piece or of one being placed into an empty hold. A piece that
+  // maps its indices reads its header only once the field stage has no
+  // other mapped piece to finish, so that the map is free.
+  assign delta_read = advance && vertex_open && source_left != 4'd0 && pick_valid;
+  assign held_read_now = held_valid && !held_read;
+  assign direct_read = place_go && !held_valid;
+  assign header_from_held = held_read_now;
+  assign header_read = advance
+                       && vertex_open
+                       && source_left == 4'd0
+                       && (held_read_now || direct_read)
+                       && !(header_from_held ? held_link : entry_link)
+                       && (!(header_from_held ? held_start_triangle != 2'd0 : !piece_opening)
+                           || !(form_active && form_mapped) || form_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sequence_active <= 1'b0;
-      vertex_head <= 4'd0;
-      record_head <= 3'd0;
-    end else if (advance) begin
-      if (header_go) begin
-        sequence_active <= 1'b1;
-      end else if (issue_last) begin
-        sequence_active <= 1'b0;
-      end
-      if (header_go || issue_delta) begin
-        vertex_head <= ring_add(vertex_head, 4'd1);
-      end
-      if (issue_triangle) begin
-        record_head <= record_head + 3'd1;
-      end
+      held_read <= 1'b0;
+    end else if (header_read || held_start || place_go) begin
+      held_read <= header_read;
+    end
+  end
+
+  assign vertex_index = delta_read ? ring_add(source_entry, pick_number)
+                                   : ring_add(header_from_held ? held_entry : summary_entry,
+                                              header_from_held ? held_base : place_base);
+  assign vertex_free = (delta_read || header_read)
+                       && {1'b0, vertex_last} < (delta_read ? source_end : (header_from_held ? held_end : place_end));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vertex_valid <= 1'b0;
+      vertex_header <= 1'b0;
+    end else if (delta_read || header_read || vertex_taken) begin
+      vertex_valid <= delta_read || header_read;
+      vertex_header <= header_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_advance) begin
-      deltas_left <= header_go ? start_extra : deltas_left - 4'd1;
-    end
-    if (advance && (header_go || issue_triangle)) begin
-      triangles_left <= header_go ? start_take : triangles_left - 3'd1;
-    end
-    if (advance && header_go) begin
-      sequence_widths <= start_widths;
-      sequence_block <= start_block;
-      sequence_treelet <= start_treelet;
-      sequence_end_block <= start_end_block;
-      sequence_blk_end <= start_blk_end;
+    if (delta_read || header_read) begin
+      vertex_value <= vertex_data;
     end
   end
 
-  // Store claims: three vertices and one triangle record per read, returned
-  // by shared vertices and by fields. A split keeps the entries from the head
-  // to the end of the prefix and drops the rest; at least the prefix's base
-  // is kept, so a distance of zero means a full ring.
-  logic [3:0]    kept;
+  // Delta source: loaded with a header read, counted down by delta reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_left <= 4'd0;
+    end else if (header_read || delta_read) begin
+      source_left <= header_read ? (header_from_held ? held_count : place_count) - 4'd1 : source_left - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_entry <= 4'd0;
+      source_end <= 3'd1;
+      source_mapped <= 1'b0;
+    end else if (header_read) begin
+      source_entry <= header_from_held ? held_entry : summary_entry;
+      source_end <= header_from_held ? held_end : place_end;
+      source_mapped <= header_from_held ? held_start_triangle != 2'd0 : !piece_opening;
+    end
+  end
+
+  // ==========================================================================
+  // Walk
+  // ==========================================================================
+
+  // A piece of start 0 takes its deltas in list order. A piece of a later
+  // start takes them in the order in which they first appear from its first
+  // triangle on: each cycle the walk takes the first position of the
+  // current record whose vertex it has not seen, and moves to the next
+  // record when none is left. The map gives each vertex's index in the
+  // piece for its triangle fields.
+
+  logic          walk_start;
+  logic          walk_step;
+  logic [2:0]    walk_at;
+  logic [11:0]   walk_seen;
+  logic [3:0]    walk_count;
+  logic [3:0]    position [3];
+  logic          unseen [3];
+  logic          found;
+  logic [1:0]    found_at;
+  logic          more;
+  logic [3:0]    pick_count;
+
+  assign walk_start = header_read;
+  assign walk_step = !walk_start && (delta_read || !pick_valid) && source_left > 4'(delta_read) && source_mapped;
+  assign walk_at = walk_start ? (header_from_held ? held_record : summary_record + 3'(piece_start)) : walk_record;
+  assign walk_index = walk_at;
+  assign walk_seen = walk_start ? 12'd1 << (header_from_held ? held_base : place_base) : seen;
+  assign walk_count = walk_start ? 4'd1 : pick_count;
 
   always_comb begin
-    logic [4:0] distance;
-    distance = {1'b0, trim_vertex_tail} - {1'b0, vertex_head};
-    if (trim_vertex_tail <= vertex_head) begin
-      distance = distance + 5'(ENTRIES);
+    for (int p = 0; p < 3; p++) begin
+      position[p] = walk_data[4*p +: 4];
+      unseen[p] = position[p] < 4'(ENTRIES) && !walk_seen[position[p] < 4'(ENTRIES) ? position[p] : 4'd0];
     end
-    kept = distance[3:0];
+    found = 1'b0;
+    found_at = 2'd0;
+    for (int p = 2; p >= 0; p--) begin
+      if (unseen[p]) begin
+        found = 1'b1;
+        found_at = 2'(p);
+      end
+    end
+    more = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      if (unseen[p] && 2'(p) > found_at && position[p] != position[found_at]) begin
+        more = 1'b1;
+      end
+    end
   end
 
-  // A shared vertex returns its claim a cycle late, which only delays a read
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      shared_return <= 1'b0;
-    end else begin
-      shared_return <= step_shared && !trim;
-    end
-  end
+  logic          walk_picks;
+  logic          mapped_start;
+
+  assign mapped_start = walk_start && (header_from_held ? held_start_triangle != 2'd0 : !piece_opening);
+  assign walk_picks = (mapped_start && (header_from_held ? held_count : place_count) > 4'd1) || walk_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      claim <= 4'd0;
-      record_claim <= 4'd0;
-    end else if (trim) begin
-      claim <= kept - 4'(head_advance);
-      record_claim <= {1'b0, trim_record_tail - record_head} - 4'(advance && issue_triangle);
-    end else begin
-      claim <= claim
-               + (read_issue ? 4'd3 : 4'd0)
-               - 4'(shared_return)
-               - 4'(head_advance);
-      record_claim <= record_claim
-                      + 4'(read_issue)
-                      - 4'(advance && issue_triangle);
+      pick_valid <= 1'b0;
+      pick_number <= 4'd0;
+      walk_record <= 3'd0;
+      seen <= 12'd0;
+      pick_count <= 4'd0;
+    end else if (walk_start || walk_step || delta_read) begin
+      if (walk_start && !mapped_start) begin
+        pick_valid <= 1'b1;
+        pick_number <= 4'd1;
+      end else if (walk_picks) begin
+        pick_valid <= found;
+        pick_number <= position[found_at];
+        walk_record <= (found && more) ? walk_at : walk_at + 3'd1;
+        seen <= walk_seen | (found ? 12'd1 << position[found_at] : 12'd0);
+        pick_count <= walk_count + 4'(found);
+      end else if (delta_read) begin
+        pick_valid <= !source_mapped;
+        pick_number <= pick_number + 4'd1;
+      end
+    end
+  end
+
+  assign map_next = walk_count;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst) begin
+        map[i] <= 4'd0;
+      end else if (mapped_start && (header_from_held ? held_base : place_base) == 4'(i)) begin
+        map[i] <= 4'd0;
+      end else if (walk_picks && found && position[found_at] == 4'(i)) begin
+        map[i] <= map_next;
+      end
     end
   end
 
@@ -717,7 +894,12 @@ module leaf_comp
     endcase
   endfunction
 
+  function automatic logic [3:0] mapped(input logic [3:0] number, input logic [3:0] table_entry [ENTRIES], input logic use_map);
+    return use_map ? table_entry[number < 4'(ENTRIES) ? number : 4'd0] : number;
+  endfunction
+
   // Delta field packing
+  logic [95:0]   delta;
   logic [127:0]  delta_field;
   logic [7:0]    delta_length;
 
@@ -725,16 +907,19 @@ module leaf_comp
     logic [127:0] part_x;
     logic [127:0] part_y;
     logic [127:0] part_z;
-    part_x = {96'd0, vertex_data[31:0] & width_mask(sequence_widths[1:0])};
-    part_y = {96'd0, vertex_data[63:32] & width_mask(sequence_widths[3:2])};
-    part_z = {96'd0, vertex_data[95:64] & width_mask(sequence_widths[5:4])};
-    case (sequence_widths[1:0])
+    for (int a = 0; a < 3; a++) begin
+      delta[32*a +: 32] = vertex_value[32*a +: 32] - form_base[32*a +: 32];
+    end
+    part_x = {96'd0, delta[31:0] & width_mask(form_codes[1:0])};
+    part_y = {96'd0, delta[63:32] & width_mask(form_codes[3:2])};
+    part_z = {96'd0, delta[95:64] & width_mask(form_codes[5:4])};
+    case (form_codes[1:0])
       2'd0: part_y = part_y;
       2'd1: part_y = part_y << 8;
       2'd2: part_y = part_y << 16;
       default: part_y = part_y << 32;
     endcase
-    case (sequence_widths[3:0])
+    case (form_codes[3:0])
       4'b0000: part_z = part_z;
       4'b0001, 4'b0100: part_z = part_z << 8;
       4'b0010, 4'b1000, 4'b0101: part_z = part_z << 16;
@@ -745,25 +930,83 @@ module leaf_comp
       default: part_z = part_z << 64;
     endcase
     delta_field = part_x | part_y | part_z;
-    delta_length = width_bits(sequence_widths[1:0])
-                   + width_bits(sequence_widths[3:2])
-                   + width_bits(sequence_widths[5:4]);
+    delta_length = width_bits(form_codes[1:0])
+                   + width_bits(form_codes[3:2])
+                   + width_bits(form_codes[5:4]);
   end
 
   // Header and link fields (spec 8.1)
   logic [127:0]  header_field;
 
   always_comb begin
-    if (start_link) begin
-      header_field = {55'd0, start_target, 31'd0, 1'b1};
+    if (held_link) begin
+      header_field = {55'd0, held_target, 31'd0, 1'b1};
     end else begin
-      header_field = {vertex_data,
+      header_field = {vertex_value,
                       18'd0,
-                      start_continued,
-                      start_widths,
-                      start_extra,
-                      2'(start_take - 3'd1),
+                      held_continued,
+                      held_codes,
+                      held_count - 4'd1,
+                      2'(held_take - 3'd1),
                       1'b0};
+    end
+  end
+
+  // Triangle field, with the indices of a mapped piece taken through the map
+  logic [127:0]  triangle_field;
+
+  assign triangle_field = {84'd0,
+                           record_data[43:12],
+                           mapped(record_data[11:8], map, form_mapped),
+                           mapped(record_data[7:4], map, form_mapped),
+                           mapped(record_data[3:0], map, form_mapped)};
+
+  // Field stage state
+  logic          form_go;
+
+  assign form_go = advance && (header_go || (form_delta && vertex_valid && !vertex_header) || form_triangle);
+  assign record_pop = advance && form_triangle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      form_active <= 1'b0;
+      form_deltas <= 4'd0;
+      form_triangles <= 3'd0;
+    end else if (form_go) begin
+      if (header_go) begin
+        form_active <= !held_link;
+        form_deltas <= held_count - 4'd1;
+        form_triangles <= held_take;
+      end else if (form_delta) begin
+        form_deltas <= form_deltas - 4'd1;
+      end else begin
+        form_active <= !form_last;
+        form_triangles <= form_triangles - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      form_codes <= 6'd0;
+      form_block <= 7'd0;
+      form_treelet <= 1'b0;
+      form_end_block <= 1'b0;
+      form_blk_end <= 1'b0;
+      form_mapped <= 1'b0;
+    end else if (header_go) begin
+      form_codes <= held_codes;
+      form_block <= held_block;
+      form_treelet <= held_treelet;
+      form_end_block <= held_end_block;
+      form_blk_end <= held_blk_end;
+      form_mapped <= held_start_triangle != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_go && !held_link) begin
+      form_base <= vertex_value;
     end
   end
 
@@ -782,32 +1025,31 @@ module leaf_comp
     if (rst) begin
       field_valid <= 1'b0;
     end else if (advance) begin
-      field_valid <= start || sequence_active;
+      field_valid <= form_go;
     end
   end
 
-  // A start and a field of the sequence are exclusive, so the register has
-  // one enable and a two-way select, for the same reason as the piece start
-  logic          field_load;
-  logic [127:0]  sequence_data;
-  logic [7:0]    sequence_length;
-
-  assign field_load = start || (advance && sequence_active);
-  assign sequence_data = issue_delta ? delta_field : {84'd0, record_data};
-  assign sequence_length = issue_delta ? delta_length : 8'd48;
-
   always_ff @(posedge clk) begin
-    if (field_load) begin
-      field_data <= start ? header_field : sequence_data;
-      field_length <= start ? 8'd128 : sequence_length;
-      field_first <= start;
-      field_end_block <= start ? start_link && start_end_block : issue_last && sequence_end_block;
-      field_blk_end <= start ? start_link && start_blk_end : issue_last && sequence_blk_end;
-      field_block <= start ? start_block : sequence_block;
-      field_treelet <= start ? start_treelet : sequence_treelet;
+    if (form_go) begin
+      if (header_go) begin
+        field_data <= header_field;
+        field_length <= 8'd128;
+        field_end_block <= held_link && held_end_block;
+        field_blk_end <= held_link && held_blk_end;
+        field_block <= held_block;
+        field_treelet <= held_treelet;
+      end else begin
+        field_data <= form_delta ? delta_field : triangle_field;
+        field_length <= form_delta ? delta_length : 8'd48;
+        field_end_block <= form_last && form_end_block;
+        field_blk_end <= form_last && form_blk_end;
+        field_block <= form_block;
+        field_treelet <= form_treelet;
+      end
+      field_first <= header_go;
     end
-    if (start) begin
-      field_slot <= start_slot;
+    if (header_go) begin
+      field_slot <= held_slot;
     end
   end
 
@@ -824,7 +1066,7 @@ module leaf_comp
     .field_length      (field_length),
     .field_first       (field_first),
     .field_slot        (field_slot),
-    .field_close       (start && start_move),
+    .field_close       (header_go && held_move),
     .field_end_block   (field_end_block),
     .field_blk_end     (field_blk_end),
     .field_block       (field_block),
@@ -848,9 +1090,35 @@ module leaf_comp
         else $error("leaf_comp: triangle data without a matching read");
       assert (!(leaf_valid && !leaf_link && (leaf_count == 3'd0 || leaf_count > 3'd4)))
         else $error("leaf_comp: leaf count outside 1 to 4");
-      assert (claim <= 4'(ENTRIES) && record_claim <= 4'd8)
-        else $error("leaf_comp: vertex store over-claimed");
     end
+  end
+
+  // A lone one-triangle leaf, read with the unit otherwise empty, merges its
+  // last field by the 12th cycle counted from its read grant (spec 11.5)
+  // unless contention meets it: a read waiting for the port, a position not
+  // taken, or a field held by the line. Its last field is its only triangle
+  // field, the first formed after the read. The counter lives in the check's
+  // own code, which synthesis drops, and it is kept free of branches.
+  logic lone_read;
+  logic lone_quiet;
+
+  assign lone_read = tri_rd_valid && tri_rd_grant
+                     && queue_count == 2'd1 && !entry_link && entry_count == 3'd1 && read_next == 2'd0
+                     && !summary_valid && !scan_done && !held_valid && !form_active && !vertex_valid
+                     && source_left == 4'd0;
+  assign lone_quiet = (!tri_rd_valid || tri_rd_grant)
+                      && (!pos_valid || pos_ready)
+                      && (!field_valid || advance);
+
+  always @(posedge clk) begin : lone_latency
+    int unsigned age;
+    bit          formed;
+    bit          follow;
+    follow = !rst && lone_quiet && !(formed && field_valid && advance) && (lone_read || age != 0);
+    age = int'(follow) * (int'(lone_read) + int'(!lone_read) * (age + 1));
+    formed = follow && !lone_read && (formed || record_pop);
+    assert (age < 12)
+      else $error("leaf_comp: lone one-triangle leaf over 12 cycles");
   end
 
 endmodule

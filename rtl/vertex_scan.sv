@@ -1,99 +1,116 @@
 // ============================================================================
 // vertex_scan.sv
-// Vertex list, shared vertices and piece lengths
+// Vertex store, shared vertices and entry summaries
 // ============================================================================
 
-// The store keeps the vertex lists of the pieces being scanned and of the
-// piece whose fields are being formed, in one ring of twelve entries. The
-// first entry of a piece holds its base vertex and every later entry holds a
-// delta to the base, so a vertex is compared as a delta and a delta field
-// needs no subtraction. Vertices are compared one per cycle (spec 8.2).
+// The store keeps the vertices of every entry from its scan until the field
+// sequence has read them for the last piece that uses them, in one ring of
+// twelve entries, with the triangle records in a ring of eight. Vertices are
+// compared one per cycle (spec 8.2, 11.2). Besides the entry's own widths and
+// counts, the scan keeps those of the entry made of triangles k onwards for
+// k = 1 to 3, so a split remainder needs no second scan.
 
 module vertex_scan (
   input  logic          clk,
   input  logic          rst,
 
-  // Triangles of the piece, in order
+  // Triangle in the read register and its tags
   input  logic          in_valid,
   input  logic [319:0]  in_triangle,
   input  logic          in_first,
   input  logic          in_last,
+  input  logic [1:0]    in_index,
+  input  logic          in_single,
   input  logic          in_sharing,
   input  logic [1:0]    in_minimum,
-  input  logic          cancel,
+  output logic          waiting,
+  output logic          entering,
 
-  // Scan results, held until the piece is placed
-  output logic          step_shared,
-  output logic          out_valid,
-  input  logic          out_take,
-  output logic [5:0]    out_widths,
-  output logic [15:0]   out_slots,
-  output logic [15:0]   out_extra,
-  output logic [3:0]    out_entry,
-  output logic [2:0]    out_record,
+  // Entry summary, held until taken
+  output logic          scan_done,
+  input  logic          scan_take,
+  output logic [23:0]   sum_codes,
+  output logic [39:0]   sum_counts,
+  output logic [3:0]    sum_entry,
+  output logic [2:0]    sum_record,
 
-  // Reads by the field sequence, trim by the placement
-  input  logic [3:0]    vertex_head,
+  // Store reads and release by the field sequence
+  input  logic [3:0]    vertex_index,
   output logic [95:0]   vertex_data,
-  input  logic [2:0]    record_head,
+  output logic [1:0]    vertex_last,
+  input  logic          vertex_free,
+  input  logic [3:0]    free_index,
+
+  // Record reads and release
   output logic [43:0]   record_data,
-  input  logic          trim,
-  input  logic [3:0]    trim_vertex_tail,
-  input  logic [2:0]    trim_record_tail
+  input  logic [2:0]    walk_index,
+  output logic [11:0]   walk_data,
+  input  logic [2:0]    base_index,
+  output logic [3:0]    base_data,
+  input  logic          record_pop
 );
 
   localparam int ENTRIES = 12;
-
-  function automatic logic [95:0] subtract(input logic [95:0] minuend, input logic [95:0] subtrahend);
-    logic [95:0] difference;
-    for (int a = 0; a < 3; a++) begin
-      difference[32*a +: 32] = minuend[32*a +: 32] - subtrahend[32*a +: 32];
-    end
-    return difference;
-  endfunction
+  localparam int RECORDS = 8;
 
   function automatic logic [3:0] next_entry(input logic [3:0] entry);
     return (entry == 4'(ENTRIES - 1)) ? 4'd0 : entry + 4'd1;
   endfunction
 
-  // Width flags of one delta: nonzero, over 8 bits, over 16 bits per axis
-  function automatic logic [8:0] range_flags(input logic [95:0] delta);
-    logic [8:0] flags;
+  // Width flags of one difference: nonzero, over 8 bits, over 16 bits per axis
+  function automatic logic [8:0] range_flags(input logic [95:0] minuend, input logic [95:0] subtrahend);
+    logic [8:0]  flags;
+    logic [31:0] delta;
     for (int a = 0; a < 3; a++) begin
-      flags[a] = delta[32*a +: 32] != 32'd0;
-      flags[3 + a] = !((&delta[32*a + 7 +: 25]) || !(|delta[32*a + 7 +: 25]));
-      flags[6 + a] = !((&delta[32*a + 15 +: 17]) || !(|delta[32*a + 15 +: 17]));
+      delta = minuend[32*a +: 32] - subtrahend[32*a +: 32];
+      flags[a] = delta != 32'd0;
+      flags[3 + a] = !((&delta[31:7]) || !(|delta[31:7]));
+      flags[6 + a] = !((&delta[31:15]) || !(|delta[31:15]));
     end
     return flags;
   endfunction
 
+  // Width codes from flags, at least the minimum code
+  function automatic logic [5:0] width_codes(input logic [8:0] flags, input logic [1:0] minimum);
+    logic [5:0] codes;
+    for (int a = 0; a < 3; a++) begin
+      if (flags[6 + a]) begin
+        codes[2*a +: 2] = 2'd3;
+      end else if (flags[3 + a]) begin
+        codes[2*a +: 2] = 2'd2;
+      end else if (flags[a]) begin
+        codes[2*a +: 2] = 2'd1;
+      end else begin
+        codes[2*a +: 2] = 2'd0;
+      end
+      if (minimum > codes[2*a +: 2]) begin
+        codes[2*a +: 2] = minimum;
+      end
+    end
+    return codes;
+  endfunction
+
   // ==========================================================================
-  // Vertex feed
+  // Read register
   // ==========================================================================
 
-  // A piece's first triangle writes its base on arrival and feeds vertices 1
-  // and 2. Any other triangle feeds vertices 0, 1 and 2. Each vertex enters
-  // the compare stage as its delta to the base.
+  // The triangle stays in the read register until it enters the feed; the
+  // read stage issues no read whose data could overwrite it.
+  logic          wait_valid;
+  logic          wait_first;
+  logic          wait_last;
+  logic [1:0]    wait_index;
+  logic          wait_single;
+  logic          wait_sharing;
+  logic [1:0]    wait_minimum;
 
-  logic [95:0]  arriving [3];
-  logic [95:0]  base;
-  logic [95:0]  hold_first;
-  logic [95:0]  hold_second;
-  logic [31:0]  hold_primitive;
-  logic         sharing;
-  logic [1:0]   minimum;
-  logic [1:0]   triangle_count;
-
-  logic         step_valid;
-  logic [95:0]  step_delta;
-  logic [1:0]   step_position;
-  logic         step_last;
-  logic [1:0]   step_triangle;
-  logic [3:0]   step_index [2];
-
-  logic         arrive_first;
-  logic [95:0]  feed_minuend;
-  logic [95:0]  feed_delta;
+  logic          now_first;
+  logic          now_last;
+  logic [1:0]    now_index;
+  logic          now_single;
+  logic          now_sharing;
+  logic [1:0]    now_minimum;
+  logic [95:0]   arriving [3];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -101,49 +118,172 @@ module vertex_scan (
     end
   end
 
-  assign arrive_first = in_valid && in_first;
+  assign waiting = in_valid || wait_valid;
+  assign now_first = in_valid ? in_first : wait_first;
+  assign now_last = in_valid ? in_last : wait_last;
+  assign now_index = in_valid ? in_index : wait_index;
+  assign now_single = in_valid ? in_single : wait_single;
+  assign now_sharing = in_valid ? in_sharing : wait_sharing;
+  assign now_minimum = in_valid ? in_minimum : wait_minimum;
 
-  always_comb begin
-    if (in_valid) begin
-      feed_minuend = in_first ? arriving[1] : arriving[0];
-    end else if (step_position == 2'd0) begin
-      feed_minuend = hold_first;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_valid <= 1'b0;
     end else begin
-      feed_minuend = hold_second;
-    end
-    feed_delta = subtract(feed_minuend, arrive_first ? arriving[0] : base);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || cancel) begin
-      step_valid <= 1'b0;
-    end else if (in_valid) begin
-      step_valid <= 1'b1;
-    end else if (step_valid && step_position == 2'd2) begin
-      step_valid <= 1'b0;
+      wait_valid <= waiting && !entering;
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      step_delta <= feed_delta;
-      step_position <= in_first ? 2'd1 : 2'd0;
-      step_last <= in_last;
-      step_triangle <= in_first ? 2'd0 : triangle_count;
-      triangle_count <= in_first ? 2'd1 : triangle_count + 2'd1;
+      wait_first <= in_first;
+      wait_last <= in_last;
+      wait_index <= in_index;
+      wait_single <= in_single;
+      wait_sharing <= in_sharing;
+      wait_minimum <= in_minimum;
+    end
+  end
+
+  // ==========================================================================
+  // Feed
+  // ==========================================================================
+
+  // A triangle enters with vertex 0 going to the compare stage; vertices 1
+  // and 2 follow from the holds. Each vertex leaves with its width flags
+  // against the entry's base (start 0) and the bases of starts 1 and 2.
+  // Start 3 and each start's own triangle take their flags from the
+  // triangle's two inner differences, formed as it enters.
+
+  logic [95:0]   hold_first;
+  logic [95:0]   hold_second;
+  logic [31:0]   hold_primitive;
+  logic [1:0]    feed_left;
+  logic [1:0]    feed_index;
+  logic          feed_last;
+  logic          feed_sharing;
+  logic          feed_fast;
+  logic [95:0]   base [3];
+
+  logic          step_valid;
+  logic [95:0]   step_vertex;
+  logic [1:0]    step_corner;
+  logic [1:0]    step_index;
+  logic          step_last;
+  logic          step_sharing;
+  logic          step_fast;
+
+  logic          compare_go;
+  logic          step_free;
+  logic          feed_step;
+  logic          scan_busy;
+  logic [95:0]   feed_vertex;
+  logic [1:0]    feed_corner;
+  logic [1:0]    feed_vertex_index;
+  logic [8:0]    feed_flags [3];
+  logic [8:0]    inner_first;
+  logic [8:0]    inner_second;
+  logic [8:0]    inner_flags;
+  logic          inner_one;
+  logic          inner_two;
+  logic [1:0]    single_count;
+  logic          single_room;
+  logic          fast;
+
+  assign step_free = !step_valid || compare_go;
+  assign entering = waiting
+                    && feed_left == 2'd0
+                    && step_free
+                    && (!now_first || !scan_busy || scan_take);
+  assign feed_step = step_free && feed_left != 2'd0;
+
+  // The vertex offered to the compare stage depends only on the feed's own
+  // state, so that the stall reaches the step register's enable alone
+  always_comb begin
+    if (feed_left == 2'd0) begin
+      feed_vertex = arriving[0];
+      feed_corner = 2'd0;
+      feed_vertex_index = now_index;
+    end else if (feed_left == 2'd2) begin
+      feed_vertex = hold_first;
+      feed_corner = 2'd1;
+      feed_vertex_index = feed_index;
+    end else begin
+      feed_vertex = hold_second;
+      feed_corner = 2'd2;
+      feed_vertex_index = feed_index;
+    end
+  end
+
+  // The base of the entering triangle's own start is loaded as it enters, so
+  // its vertex 0 takes no flags from that start
+  always_comb begin
+    feed_flags[0] = range_flags(feed_vertex, base[0]);
+    feed_flags[1] = range_flags(feed_vertex, base[1]);
+    feed_flags[2] = range_flags(feed_vertex, base[2]);
+    if (feed_left == 2'd0 && now_first) begin
+      feed_flags[0] = 9'd0;
+    end
+    if (feed_vertex_index < 2'd2) begin
+      feed_flags[1] = 9'd0;
+    end
+    if (feed_vertex_index != 2'd3) begin
+      feed_flags[2] = 9'd0;
+    end
+  end
+
+  // Inner differences of the entering triangle, and the one-triangle count
+  assign inner_first = range_flags(arriving[1], arriving[0]);
+  assign inner_second = range_flags(arriving[2], arriving[0]);
+  assign inner_flags = inner_first | inner_second;
+  assign inner_one = |inner_first[2:0];
+  assign inner_two = |inner_second[2:0] && arriving[2] != arriving[1];
+  assign single_count = now_sharing ? 2'd1 + 2'(inner_one) + 2'(inner_two) : 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_left <= 2'd0;
+    end else if (entering || feed_step) begin
+      feed_left <= entering ? 2'd2 : feed_left - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entering) begin
       hold_first <= arriving[1];
       hold_second <= arriving[2];
       hold_primitive <= in_triangle[319:288];
-      if (in_first) begin
-        sharing <= in_sharing;
-        minimum <= in_minimum;
-      end
-    end else if (step_valid && step_position != 2'd2) begin
-      step_delta <= feed_delta;
-      step_position <= step_position + 2'd1;
+      feed_index <= now_index;
+      feed_last <= now_last;
+      feed_sharing <= now_sharing;
+      feed_fast <= fast;
     end
-    if (arrive_first) begin
-      base <= arriving[0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (entering && now_index == 2'(k)) begin
+        base[k] <= arriving[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_valid <= 1'b0;
+    end else if (step_free) begin
+      step_valid <= entering || feed_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entering || feed_step) begin
+      step_vertex <= feed_vertex;
+      step_corner <= feed_corner;
+      step_index <= feed_vertex_index;
+      step_last <= (entering ? now_last : feed_last) && feed_corner == 2'd2;
+      step_sharing <= entering ? now_sharing : feed_sharing;
+      step_fast <= entering ? fast : feed_fast;
     end
   end
 
@@ -151,64 +291,87 @@ module vertex_scan (
   // Compare
   // ==========================================================================
 
-  logic [95:0]  entry_vertex [ENTRIES];
-  logic [3:0]   entry_index  [ENTRIES];
-  logic         entry_member [ENTRIES];
-  logic [3:0]   tail;
-  logic [3:0]   vertex_count;
+  logic [95:0]        entry_vertex [ENTRIES];
+  logic [3:0]         entry_number [ENTRIES];
+  logic [1:0]         entry_last   [ENTRIES];
+  logic               entry_member [ENTRIES];
+  logic               entry_done   [ENTRIES];
+  logic [3:0]         tail;
+  logic [3:0]         head;
+  logic [4:0]         used;
+  logic [3:0]         vertex_count;
 
   logic [ENTRIES-1:0] match;
-  logic         equal_base;
-  logic         fresh;
-  logic [3:0]   match_index;
-  logic [3:0]   step_result;
+  logic               fresh;
+  logic [3:0]         match_number;
+  logic [1:0]         match_last;
+  logic [3:0]         step_result;
+  logic               fresh_start [4];
+  logic               release_head;
+
+  logic [43:0]        record [RECORDS];
+  logic [2:0]         record_tail;
+  logic [2:0]         record_head;
+  logic [3:0]         record_used;
+  logic [3:0]         step_number [2];
 
   always_comb begin
-    match_index = 4'd0;
+    match_number = 4'd0;
+    match_last = 2'd0;
     for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = entry_member[i] && entry_vertex[i] == step_delta;
+      match[i] = entry_member[i] && entry_vertex[i] == step_vertex;
       if (match[i]) begin
-        match_index = match_index | entry_index[i];
+        match_number = match_number | entry_number[i];
+        match_last = match_last | entry_last[i];
       end
     end
   end
 
-  assign equal_base = step_delta == 96'd0;
-  assign fresh = !sharing || !(equal_base || (|match));
-  assign step_result = fresh ? vertex_count : match_index;
-  assign step_shared = step_valid && !fresh;
+  // A vertex is new to start k when it is new to the entry or last appeared
+  // before triangle k
+  assign fresh = !step_sharing || !(|match);
+  assign step_result = fresh ? vertex_count : match_number;
 
-  // ==========================================================================
-  // Vertex ring
-  // ==========================================================================
+  always_comb begin
+    fresh_start[0] = fresh;
+    for (int k = 1; k < 4; k++) begin
+      fresh_start[k] = fresh || match_last < 2'(k);
+    end
+  end
+
+  // Every step writes the entry at the tail, and only a new vertex moves the
+  // tail past it, so a step needs a free entry. The third vertex of a
+  // triangle also needs a free record.
+  assign compare_go = step_valid
+                      && used != 5'(ENTRIES)
+                      && (step_corner != 2'd2 || record_used != 4'(RECORDS));
+  // An entry read for its last use at the head leaves at once; one read
+  // for its last use behind the head waits there as done
+  assign release_head = entry_done[head] || (vertex_free && free_index == head);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= 4'd0;
-    end else if (trim) begin
-      tail <= trim_vertex_tail;
-    end else if (arrive_first || (step_valid && fresh)) begin
-      tail <= next_entry(tail);
+      head <= 4'd0;
+      used <= 5'd0;
+    end else begin
+      if (compare_go && fresh) begin
+        tail <= next_entry(tail);
+      end
+      if (release_head) begin
+        head <= next_entry(head);
+      end
+      used <= used + 5'(compare_go && fresh) - 5'(release_head);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive_first) begin
-      vertex_count <= 4'd1;
-    end else if (step_valid && fresh) begin
-      vertex_count <= vertex_count + 4'd1;
-    end
-  end
-
-  // The entry at the tail is written on every step; only a fresh vertex
-  // moves the tail past it.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst) begin
         entry_member[i] <= 1'b0;
-      end else if (arrive_first) begin
+      end else if (entering && now_first) begin
         entry_member[i] <= 1'b0;
-      end else if (step_valid && tail == 4'(i)) begin
+      end else if (compare_go && tail == 4'(i)) begin
         entry_member[i] <= fresh;
       end
     end
@@ -216,172 +379,246 @@ module vertex_scan (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if ((arrive_first || step_valid) && tail == 4'(i)) begin
-        entry_vertex[i] <= arrive_first ? arriving[0] : step_delta;
-        entry_index[i] <= arrive_first ? 4'd0 : vertex_count;
+      if (rst) begin
+        entry_done[i] <= 1'b0;
+      end else if ((vertex_free && free_index == 4'(i)) || (release_head && head == 4'(i))) begin
+        entry_done[i] <= head != 4'(i);
       end
     end
   end
 
-  // Reads through sixteen entries, so that every head value selects one.
-  // Heads 12 to 15 never occur and read entries 8 to 11.
-  logic [95:0]  read_vertex [16];
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      read_vertex[i] = entry_vertex[i];
-    end
-    for (int i = ENTRIES; i < 16; i++) begin
-      read_vertex[i] = entry_vertex[i - 4];
+      if (compare_go && tail == 4'(i)) begin
+        entry_vertex[i] <= step_vertex;
+        entry_number[i] <= vertex_count;
+      end
+      if (compare_go && ((fresh && tail == 4'(i)) || (!fresh && match[i]))) begin
+        entry_last[i] <= step_index;
+      end
     end
   end
 
-  assign vertex_data = read_vertex[vertex_head];
+  // Reads through sixteen entries, so that every index selects one. Indices
+  // 12 to 15 never occur and read entries 8 to 11.
+  logic [95:0] read_vertex [16];
+  logic [1:0]  read_last [16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      read_vertex[i] = entry_vertex[(i < ENTRIES) ? i : i - 4];
+      read_last[i] = entry_last[(i < ENTRIES) ? i : i - 4];
+    end
+  end
+
+  assign vertex_data = read_vertex[vertex_index];
+  assign vertex_last = read_last[vertex_index];
 
   // ==========================================================================
   // Triangle records
   // ==========================================================================
 
-  logic [43:0]  record [8];
-  logic [2:0]   record_tail;
-  logic         record_write;
-
-  assign record_write = step_valid && step_position == 2'd2;
-
   always_ff @(posedge clk) begin
-    if (arrive_first) begin
-      step_index[0] <= 4'd0;
-    end else if (step_valid && step_position != 2'd2) begin
-      step_index[step_position[0]] <= step_result;
+    if (compare_go && step_corner == 2'd0) begin
+      step_number[0] <= step_result;
+    end
+    if (compare_go && step_corner == 2'd1) begin
+      step_number[1] <= step_result;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       record_tail <= 3'd0;
-    end else if (trim) begin
-      record_tail <= trim_record_tail;
-    end else if (record_write) begin
-      record_tail <= record_tail + 3'd1;
+      record_head <= 3'd0;
+      record_used <= 4'd0;
+    end else begin
+      if (compare_go && step_corner == 2'd2) begin
+        record_tail <= record_tail + 3'd1;
+      end
+      if (record_pop) begin
+        record_head <= record_head + 3'd1;
+      end
+      record_used <= record_used + 4'(compare_go && step_corner == 2'd2) - 4'(record_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_write) begin
-      record[record_tail] <= {hold_primitive, step_result, step_index[1], step_index[0]};
+    if (compare_go && step_corner == 2'd2) begin
+      record[record_tail] <= {hold_primitive, step_result, step_number[1], step_number[0]};
     end
   end
 
   assign record_data = record[record_head];
+  assign walk_data = record[walk_index][11:0];
+  assign base_data = record[base_index][3:0];
 
   // ==========================================================================
-  // Piece summary
+  // Entry scan
   // ==========================================================================
 
-  logic [8:0]   flags;
-  logic [3:0]   prefix_count [4];
-  logic [3:0]   piece_entry;
-  logic [2:0]   piece_record;
-  logic         scanned;
-  logic         summary_load;
+  // Counts of distinct vertices of start k in triangles k to t, for each
+  // start and each last triangle t >= k, and width flags of each start
+  logic [3:0]    start_count [4];
+  logic [3:0]    counts [4][4];
+  logic [8:0]    flags [4];
+  logic [3:0]    entry_start;
+  logic [2:0]    record_start;
+  logic          done_step;
+
+  // A one-triangle entry summarized as it entered signals no second summary
+  assign done_step = compare_go && step_last && !step_fast;
 
   always_ff @(posedge clk) begin
-    if (arrive_first) begin
-      flags <= 9'd0;
-    end else if (step_valid) begin
-      flags <= flags | range_flags(step_delta);
+    if (entering && now_first) begin
+      vertex_count <= 4'd0;
+    end else if (compare_go && fresh) begin
+      vertex_count <= vertex_count + 4'd1;
     end
   end
 
-  // The counts of triangles past the end of a piece still reach the slot
-  // outputs, so they are reset
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 4; k++) begin
+      if (entering && now_index == 2'(k)) begin
+        start_count[k] <= 4'd0;
+      end else if (compare_go && fresh_start[k] && step_index >= 2'(k)) begin
+        start_count[k] <= start_count[k] + 4'd1;
+      end
+    end
+  end
+
+  assign start_count[0] = vertex_count;
+
+  // Counts of triangles past the entry's end are never read, but they are
+  // reset so that the summary carries no unknown bits
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (rst) begin
+          counts[k][t] <= 4'd0;
+        end else if (compare_go && step_corner == 2'd2 && step_index == 2'(t) && t >= k) begin
+          counts[k][t] <= start_count[k] + 4'(fresh_start[k]);
+        end
+      end
+    end
+  end
+
+  // Flags gather each vertex as it moves to the compare stage. A start's
+  // flags restart as its triangle enters, from the triangle's inner
+  // differences (start 0 takes those from the vertices' own flags).
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
       if (rst) begin
-        prefix_count[k] <= 4'd0;
-      end else if (record_write && step_triangle == 2'(k)) begin
-        prefix_count[k] <= vertex_count + 4'(fresh);
+        flags[k] <= 9'd0;
+      end else if (entering && (now_first || (now_index == 2'(k) && k != 0))) begin
+        flags[k] <= (now_index == 2'(k) && k != 0) ? inner_flags : 9'd0;
+      end else if (entering || feed_step) begin
+        flags[k] <= flags[k] | feed_flags[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrive_first) begin
-      piece_entry <= tail;
-      piece_record <= record_tail;
+    if (rst) begin
+      flags[3] <= 9'd0;
+    end else if (entering && (now_first || now_index == 2'd3)) begin
+      flags[3] <= (now_index == 2'd3) ? inner_flags : 9'd0;
     end
   end
 
-  // A piece scanned ahead of the placement keeps its summary here until the
-  // piece before it has been placed
+  // ==========================================================================
+  // One-triangle entries
+  // ==========================================================================
+
+  // An entry of one triangle is summarized as it enters, from its inner
+  // differences, when the store and the records have room for all of it, so
+  // that its vertices cannot wait in the compare stage behind the summary.
+  logic          fast_valid;
+  logic [3:0]    fast_count;
+  logic [8:0]    fast_flags;
+  logic [1:0]    entry_minimum;
+
+  // The compare stage may claim an entry and a record in the same cycle
+  assign single_room = used <= 5'(ENTRIES - 4) && record_used <= 4'(RECORDS - 2);
+  assign fast = entering && now_first && now_single && single_room;
+
   always_ff @(posedge clk) begin
-    if (rst || cancel) begin
-      scanned <= 1'b0;
-    end else if (record_write && step_last) begin
-      scanned <= 1'b1;
-    end else if (summary_load) begin
-      scanned <= 1'b0;
+    if (fast) begin
+      fast_count <= {2'd0, single_count};
+      fast_flags <= inner_flags;
     end
   end
 
-  assign summary_load = scanned && (!out_valid || out_take) && !cancel;
+  // ==========================================================================
+  // Entry summary
+  // ==========================================================================
 
-  // Width codes and the slot count of every prefix:
-  // ceil((128 + 8 extra width_sum + 48 k) / 128) for k = 1 to 4
-  logic [1:0]   code [3];
-  logic [3:0]   width_sum;
+  // The scan is busy from an entry's first triangle until its summary is
+  // taken; the next entry's first triangle waits for that
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_busy <= 1'b0;
+      scan_done <= 1'b0;
+      fast_valid <= 1'b0;
+    end else begin
+      if (entering && now_first) begin
+        scan_busy <= 1'b1;
+      end else if (scan_take) begin
+        scan_busy <= 1'b0;
+      end
+      if (fast || done_step) begin
+        scan_done <= 1'b1;
+      end else if (scan_take) begin
+        scan_done <= 1'b0;
+      end
+      if (fast || scan_take) begin
+        fast_valid <= fast;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entering && now_first) begin
+      entry_start <= (compare_go && fresh) ? next_entry(tail) : tail;
+      record_start <= record_tail + 3'(compare_go && step_corner == 2'd2);
+      entry_minimum <= now_minimum;
+    end
+  end
 
   always_comb begin
-    width_sum = 4'd0;
-    for (int a = 0; a < 3; a++) begin
-      if (flags[6 + a]) begin
-        code[a] = 2'd3;
-      end else if (flags[3 + a]) begin
-        code[a] = 2'd2;
-      end else if (flags[a]) begin
-        code[a] = 2'd1;
-      end else begin
-        code[a] = 2'd0;
-      end
-      if (minimum > code[a]) begin
-        code[a] = minimum;
-      end
-      case (code[a])
-        2'd0: width_sum = width_sum;
-        2'd1: width_sum = width_sum + 4'd1;
-        2'd2: width_sum = width_sum + 4'd2;
-        default: width_sum = width_sum + 4'd4;
-      endcase
+    for (int k = 0; k < 4; k++) begin
+      sum_codes[6*k +: 6] = width_codes((fast_valid && k == 0) ? fast_flags : flags[k], entry_minimum);
     end
+    sum_counts = 40'd0;
+    sum_counts[3:0] = fast_valid ? fast_count : counts[0][0];
+    sum_counts[7:4] = counts[0][1];
+    sum_counts[11:8] = counts[0][2];
+    sum_counts[15:12] = counts[0][3];
+    sum_counts[19:16] = counts[1][1];
+    sum_counts[23:20] = counts[1][2];
+    sum_counts[27:24] = counts[1][3];
+    sum_counts[31:28] = counts[2][2];
+    sum_counts[35:32] = counts[2][3];
+    sum_counts[39:36] = counts[3][3];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else if (summary_load) begin
-      out_valid <= 1'b1;
-    end else if (out_take) begin
-      out_valid <= 1'b0;
-    end
-  end
+  assign sum_entry = entry_start;
+  assign sum_record = record_start;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_entry <= 4'd0;
-      out_record <= 3'd0;
-      out_widths <= 6'd0;
-      out_slots <= 16'd0;
-      out_extra <= 16'd0;
-    end else if (summary_load) begin
-      out_entry <= piece_entry;
-      out_record <= piece_record;
-      out_widths <= {code[2], code[1], code[0]};
-      for (int k = 0; k < 4; k++) begin
-        logic [7:0] ceiling;
-        ceiling = 8'd37 + 8'(6 * k) + 8'(prefix_count[k] - 4'd1) * 8'(width_sum);
-        out_slots[4*k +: 4] <= ceiling[7:4];
-        out_extra[4*k +: 4] <= prefix_count[k] - 4'd1;
-      end
+    if (!rst) begin
+      assert (!(in_valid && wait_valid))
+        else $error("vertex_scan: a triangle arrived over one still waiting");
+      assert (used <= 5'(ENTRIES) && record_used <= 4'(RECORDS))
+        else $error("vertex_scan: store over-claimed");
+      assert (!(vertex_free && entry_done[free_index < 4'(ENTRIES) ? free_index : 4'd0]))
+        else $error("vertex_scan: an entry released twice");
+      assert (!(compare_go && step_last && step_fast) || vertex_count + 4'(fresh) == fast_count)
+        else $error("vertex_scan: one-triangle summary differs from the scan");
     end
   end
 
