@@ -265,13 +265,14 @@ module in_dist
   assign lane_ready    = pick_found_q & ~header_sent_q;
 
   // Triangle beat rests
-  // A lane's triangle writes take the only port of its triangle buffer.
-  // After two triangle beats in a row the bus rests for one cycle, which
-  // the lane's leaf unit uses for a read while it encodes its other slot.
-  logic [1:0] triangle_run;
+  // A lane's triangle writes take the only port of its triangle buffer, so
+  // every third cycle carries no triangle beat, and the lane's leaf unit
+  // reads its other slot then. The phase is fixed, so a gap in the input
+  // only adds free cycles and never moves the rest.
+  logic [1:0] phase;
   logic       triangle_rest;
 
-  assign triangle_rest = &triangle_run;
+  assign triangle_rest = phase == 2'd2;
 
   logic                 send;
   logic                 send_last;
@@ -353,10 +354,10 @@ module in_dist
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      triangle_run <= 2'b00;
+      phase <= 2'd0;
     end
     else begin
-      triangle_run <= {triangle_run[0], send_beat & ~expect_node};
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
     end
   end
 
@@ -436,7 +437,7 @@ module in_dist
   logic       next_leaves;
 
   assign fill        = 2'(skid_valid_next[0]) + 2'(skid_valid_next[1]) + 2'(ready_q);
-  assign next_rest   = triangle_run[0] & send_beat & ~expect_node;
+  assign next_rest   = phase == 2'd1;
   assign next_leaves = ((next_code != BEAT_HEADER) & ~((next_code == BEAT_TRIANGLE) & next_rest))
                      | (~in_treelet_next & (~next_header_ok | next_last | (pick_found & ~send_header)));
 
