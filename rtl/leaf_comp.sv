@@ -336,15 +336,18 @@ module leaf_comp
   logic [3:0]    summary_entry;
   logic [2:0]    summary_record;
 
+  // Pairs with last < start never occur; padding keeps every place in range
   function automatic logic [3:0] count_of(input logic [39:0] counts, input logic [1:0] start, input logic [1:0] last);
-    logic [3:0] place;
+    logic [3:0]  place;
+    logic [63:0] padded;
+    padded = {24'd0, counts};
     case (start)
       2'd0: place = {2'd0, last};
       2'd1: place = 4'd3 + {2'd0, last};
       2'd2: place = 4'd5 + {2'd0, last};
       default: place = 4'd9;
     endcase
-    return (place > 4'd9) ? 4'd0 : counts[4*place +: 4];
+    return padded[4*place +: 4];
   endfunction
 
   assign scan_take = scan_done && !summary_valid;
@@ -592,7 +595,7 @@ module leaf_comp
   logic          held_read_now;
 
   // The held piece leaves when the field sequence forms its header
-  assign held_start = held_valid && header_go;
+  assign held_start = header_go;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -851,8 +854,7 @@ module leaf_comp
         walk_record <= (found && more) ? walk_at : walk_at + 3'd1;
         seen <= walk_seen | (found ? 12'd1 << position[found_at] : 12'd0);
         pick_count <= walk_count + 4'(found);
-      end else if (delta_read) begin
-        pick_valid <= !source_mapped;
+      end else begin
         pick_number <= pick_number + 4'd1;
       end
     end
