@@ -71,7 +71,10 @@ LANES   SRAMs    Cells        Registers
 
 ``LANES`` is therefore 2. Lane 0 sits in the northwest tile and lane 1 in the
 far arm past the notch. The two lanes sustain half a beat per cycle, and
-each lane still takes one beat every four cycles.
+each lane still takes one beat every four cycles. The rests between
+triangle beats (section 4) cap the input at about 0.72 beats per cycle, so
+the rate goal holds at ``LANES`` = 2 only. At 3 lanes the unshared stream
+would give 0.239 beats per cycle per lane.
 
 3. Beat formats
 ===============
@@ -174,19 +177,20 @@ chosen last. A lane holds two treelet slots. One slot is written by the
 incoming treelet while the lane encodes the other. A slot is free from the
 moment its treelet's last record has left the lane.
 
-A lane takes the header and node beats of a treelet at one beat per cycle
-and its triangle beats at most two in every three cycles. The triangle
-writes take the single port of the lane's triangle buffer, and the cycle
-left free in every three serves the reads of the leaf unit, which works on
-the other slot meanwhile (section 11.3). The distribution bus needs no
+A lane takes the header and node beats of a treelet at one beat per cycle.
+Triangle beats are never sent in every third cycle, counted by a phase that
+runs freely from the core reset, so that a lane's triangle buffer, whose
+single port the triangle writes take, serves a read of the leaf unit in
+that cycle while the lane encodes its other slot (section 11.3). A gap in
+the input only adds free cycles. The distribution bus needs no
 back-pressure. ``in_dist`` holds ``bu_ready`` low when no enabled lane has a
 free slot for the next header, and while its skid is full because a
 triangle beat waits for its cycle.
 
 Each lane must take at least one input beat every four cycles on the
-reference workload and on the unshared stream (section 12), so ``LANES``
-lanes sustain ``LANES`` / 4 beats per cycle. The lane-rate arithmetic is
-given in section 11.
+reference workload and on the unshared stream (section 12). At ``LANES`` =
+2 the two lanes then sustain half a beat per cycle, within the cap that the
+rests set (section 2). The lane-rate arithmetic is given in section 11.
 
 5. Collapse
 ===========
@@ -563,31 +567,39 @@ Stage       Work in the cycle
 =========== ================================================================
 Read        A triangle read is granted at the ``tri_buf`` port. Its data is
             in the read register three cycles later.
-Feed        One vertex of the triangle in the feed is taken, and its
-            differences to the base vertex of the entry and to vertex 0 of
-            each later triangle are reduced to width flags.
+Feed        One vertex of the triangle in the feed moves to the compare
+            stage. Its width flags are formed against the entry's base
+            vertex and against vertex 0 of each earlier triangle from
+            triangle 1 on, and are gathered into the entry's flags.
 Compare     The vertex is compared with the entry's vertices in the store
             and written to the store. The third vertex writes the
-            triangle's record of three vertex indices and its primitive ID.
-Summary     After the entry's last compare, its widths and vertex counts
-            are registered with the slot counts of its first piece.
+            triangle's record of three list indices and its primitive ID.
+Summary     One cycle after the entry's last compare, its widths and
+            vertex counts are registered with the slot counts of its first
+            piece.
 Placement   The head piece is placed as in section 8.3 and its position is
             reported. One placed piece can wait for the field sequence.
 Vertex      The vertex of the next header or delta field is read from the
             store into the vertex register.
 Field       The field is formed. A delta is the vertex minus the piece's
-            base vertex, packed at the piece's widths.
+            base vertex, packed at the piece's widths. A triangle field
+            takes the oldest record, with its indices mapped for a piece
+            that starts after triangle 0.
 Merge       ``leaf_pack`` adds the field's length to the running offset and
             merges the field into the 1,024-bit line.
 =========== ================================================================
 
-The store holds 12 vertices as their FP32 bits and 8 triangle records. An
-entry's vertices lie in it in list order from the entry's first place, and
-a triangle record gives the three list indices of its triangle. Entries are
-written at the tail. An entry is freed when the vertex stage reads it for
-the last piece that uses it, and the store frees its oldest entries first.
-A freed entry can be written in the next cycle. The compare stage waits
-while the store has no free entry, and the feed and read stages wait behind
+The store holds 12 vertices as their FP32 bits. An entry's vertices lie in
+it in list order from the entry's first place, and each keeps the last
+triangle of the entry in which it appears. An entry is freed when the
+vertex stage reads it for the last piece that uses it, the piece whose
+triangles include that last appearance. Entries leave the store oldest
+first, and one that is read for its last use while it is the oldest leaves
+in that cycle. A freed entry can be written in the next cycle. The 8
+triangle records form a queue: a triangle's third compare writes its
+record, and its triangle field, the only one of its kind, frees it. The
+compare stage waits while the store has no free entry, and a third vertex
+also waits while no record is free. The feed and read stages wait behind
 it. The next triangle is read when no read is in flight and the read
 register is empty or hands its triangle to the feed in that cycle, so the
 read register and the feed hold at most two triangles. Reads go on into the
@@ -596,30 +608,45 @@ next entries without waiting for a placement, and no read is cancelled.
 A split does not scan the remainder again (section 8.3 states its result).
 While it scans an entry, the unit also keeps for each start triangle k from
 1 to 3 the widths and vertex counts of the entry made of triangles k
-onwards. Their base is vertex 0 of triangle k, and a vertex counts once
-within them, however often it appears before triangle k. Each store entry
-keeps the last triangle in which it appeared, which gives both these counts
-and the last piece that uses the entry. After a split at k, the slot counts
-of start k are formed in the next cycle and the remainder is placed in the
-cycle after. A piece that starts at triangle k > 0 takes its deltas in the
-order in which its vertices first appear from triangle k on, and maps its
-triangle indices to that order.
+onwards, whose base is vertex 0 of triangle k. Each vertex, at each
+appearance in triangle i, is differenced against vertex 0 of triangles 1
+to i, and start k counts every vertex that appears in triangle k or later
+exactly once, whether or not it also appears earlier. A vertex is new to
+start k when it is new to the entry or its store entry last appeared before
+triangle k. The differences against the triangle's own vertex 0 are formed
+from the read register as the triangle enters the feed. After a split at k,
+the slot counts of start k are formed in the next cycle and the remainder
+is placed in the cycle after. The summary stays with its entry until the
+entry's last piece is placed. A later entry whose scan ends meanwhile keeps
+its result in the scan stage, and the entry after it does not enter the
+feed until that result is taken. A piece that starts at triangle k > 0
+takes its deltas in the order in which its vertices first appear from
+triangle k on, and maps its triangle indices to that order. Its header is
+read only once no earlier piece with mapped indices has triangle fields
+left, so the map is free.
 
-The header vertex of a placed piece is read in the cycle in which the last
-field of the piece before it is formed, so pieces follow each other without
-a gap. With the field sequence idle, it is read in the placement cycle.
+The header vertex of a placed piece is read as soon as the vertex register
+is free and the piece before it has no delta left to read, at the latest in
+the cycle in which the last field of the piece before is formed, so pieces
+follow each other without a gap. With the field sequence idle, it is read
+in the placement cycle.
 
-An entry of one triangle compares its three vertices with each other in
-the cycle in which its triangle enters the feed. Its summary is then
+An entry of one triangle compares its three vertices with each other, and
+forms the width flags of the differences of vertices 1 and 2 to vertex 0,
+in the cycle in which its triangle enters the feed. Its summary is then
 registered in the next cycle, while its vertices still pass the compare
-stage to the store. This holds when the store has room for the three
-vertices, and otherwise the entry waits for its last compare.
+stage to the store. This holds when the store has room for four more
+vertices and two more records, and otherwise the entry waits for its last
+compare.
 
 ``leaf_pack`` hands a closed line to ``lane_egress`` by halves. Fields of
 the next block may merge into the lower 512 bits from the cycle in which
 the egress takes the first beat, and into the upper bits once it takes the
-second. A piece that starts a block therefore merges its header in the
-cycle after the block before it closes.
+second. A piece moved to the next block closes the line in the cycle in
+which its header is formed, and the header merges in the next cycle, when
+the egress takes the first beat. The egress takes it in that cycle when it
+is not sending a node record and ``out_arb`` grants the lane, and
+otherwise the field sequence waits a cycle or two.
 
 11.3 Unshared stream
 --------------------
@@ -629,7 +656,8 @@ The unshared stream (section 12) sends treelets of 32 binary nodes with
 each, with 32-bit deltas. Such a leaf needs 11 slots, so it is cut 2 + 2 from
 slot 0 into two pieces of 6 slots and 8 fields, and the next leaf, finding
 two free slots or fewer, moves to the next block. The table follows one
-leaf L whose 16 fields merge in cycles 1 to 16, and the next leaf L + 1.
+leaf L whose 16 fields merge in cycles 1 to 16, and the next leaf L + 1, with
+the store as the only limit.
 
 ============ ==================================================================
 Cycles       Work
@@ -644,27 +672,41 @@ Cycles       Work
 17           L + 1's header merges
 ============ ==================================================================
 
-A leaf therefore takes 16 cycles. The store's 12 entries carry the next
-leaf exactly, so the compare stage, not the read, sets the pace: each
-triangle of L + 1 is read when the one before it enters the feed, and it
-reaches the read register at least two cycles before the compare stage has
-a free entry for it, except that triangle 1 arrives one cycle before and its
-compares end two cycles before the entries for triangle 2 free. A read
-granted up to two cycles late therefore costs no cycle.
+A leaf therefore takes 16 cycles, and the store's 12 entries carry the next
+leaf exactly. At most 6 records are in use, L's two remainder records and
+L + 1's four.
 
 A treelet takes 32 x 16 + 1 = 513 cycles of fields. While the next treelet
 streams into the other slot, its 128 triangle beats take 192 cycles, and
 the 64 free cycles among them serve up to 64 reads, where 192 cycles of
-fields need 48. A read waits at most two cycles for a free cycle, so the
-burst costs no cycle, and a treelet takes about 513 cycles plus a few at
-its ends for 161 beats, about 0.30 beats per cycle per lane. The gaps cap
-the input bus at 161 / 225 = 0.72 beats per cycle on this stream, 0.36 per
-lane, above the goal. Without the gaps the write burst would stop the leaf
-unit for 128 cycles less the 16 fields that the store carries, plus about
-17 cycles to read and scan the first leaf afterwards, about 642 cycles, or
-0.25 beats per cycle with no margin. With more than two lanes the cap would
-fall below the requirement's one beat in four cycles per lane, so the gaps
-suit ``LANES`` = 2 only.
+fields need 48. Each read is requested when the triangle before it enters
+the feed, so a read that waits for a free cycle delays the reads after it,
+and the slack is shared along the leaf. With the free cycle at a fixed
+phase, one in three, a request waits at most two cycles, and after a wait
+the next request falls on or just before a free cycle. Worked through at
+every phase of the burst, a leaf still takes 16 cycles, and gaps in the
+input only add free cycles. A sliding rest, which a gap in the input
+shifts, could instead make two reads of one leaf each wait two cycles and
+cost two cycles.
+
+A treelet also has a start-up, in which no leaf field of the lane is
+formed. A node record waits in ``lane_egress`` until its leaves are placed,
+so collapse reaches the next treelet's root only near the end of the
+current treelet's leaves. The root of a balanced treelet then takes six
+opens (36 cycles), its first child two (12 cycles), and the first leaf its
+reads and 12 compares, about 65 cycles in all, partly hidden behind the
+current treelet's last fields. Block hand-offs that meet a node record or
+the other lane's grant cost a cycle or two more. The bench run
+``unshared_rate`` over its 44 treelets measures 0.2967 beats per cycle per
+lane, about 543 cycles per treelet, and 0.3012 over 110 treelets. Steady
+leaves take 16 cycles each, and the treelet start-ups take the rest. The
+rests cap the input bus at 161 / 225 = 0.72 beats per cycle on this stream,
+0.36 per lane.
+
+Without the rests the write burst would stop the leaf unit for 128 cycles
+less the 16 fields that the store carries, plus about 17 cycles to read and
+scan the first leaf afterwards, about 642 cycles or 0.25 beats per cycle
+with no margin.
 
 11.4 Reference workload
 -----------------------
@@ -674,26 +716,35 @@ On the reference mix (section 12) a treelet has on average 20 binary nodes,
 T triangles has T + 2 vertices and 2T + 2 fields, and a split adds a header
 and repeats the two vertices shared across the cut, two more fields. With
 about half the leaves split, the leaf unit forms about 150 fields per
-treelet, 2.2 cycles per beat, and ``collapse`` takes about 120 cycles in its
-20 opens. The read slots cap the input at about 67 / 90 = 0.74 beats per
-cycle. The lane rate on the mix is therefore set by collapse, the box
-quantizer and the bus, and the measured figure is given in the README.
+treelet, and its scan of 46 triangles takes about 138 cycles in the shadow
+of the fields. ``collapse`` opens B - N nodes, where N is the number of
+8-wide nodes, at most 17 for B = 20, in at most 120 cycles, and the bus
+takes about 90 cycles for the treelet. The leaf unit is the busiest unit,
+and with the start-up of section 11.3 (up to 36 cycles for the first node's
+selection and 10 to 17 for the first leaf) a treelet takes about 200 cycles,
+about 0.33 beats per cycle per lane. The rests cap the input at 67 / 90 =
+0.74 beats per cycle, 0.37 per lane. The bench run ``workload`` measures
+0.5887 input beats per cycle, 0.294 per lane.
 
 11.5 One-triangle leaf latency
 ------------------------------
 
 The latency of a one-triangle leaf runs from the cycle in which the read of
 its triangle is granted, counted as cycle 1, to the cycle in which its last
-field merges into the line. Without contention (read grant, ``pos_ready``
-and ``blk_ready`` high, no other entry in the unit) it is 11 cycles, as the
-table shows for three distinct vertices.
+field merges into the line. Without contention (read grant and
+``pos_ready`` high, and a line that takes every field, and no other entry
+in the unit) it is 11 cycles, as the table shows for three distinct
+vertices. The same holds for a leaf moved to the next block, whose header
+closes the line in cycle 7.
 
 ======= =======================================================================
 Cycle   Work
 ======= =======================================================================
 1       Read granted
 4       Triangle in the read register and the feed. The three vertices are
-        compared with each other, and vertex 0 enters the compare stage.
+        compared with each other, the differences of vertices 1 and 2 to
+        vertex 0 give the width flags, and vertex 0 enters the compare
+        stage.
 5       Summary registered. Vertex 0 written to the store.
 6       Placement and position. Header vertex read. Vertex 1 written.
 7       Header formed. Vertex 1 read. Vertex 2 and the record written.
@@ -703,19 +754,25 @@ Cycle   Work
 11      Triangle field merges.
 ======= =======================================================================
 
-The limit is 12 cycles, and an assertion in ``leaf_comp`` fails when a lone
-one-triangle leaf takes longer.
+The limit is 12 cycles. A check in ``leaf_comp`` follows each lone
+one-triangle leaf from its read and fails when its triangle field has not
+merged by cycle 12, unless contention met the leaf.
 
 ``collapse`` hands leaf entries to ``leaf_comp`` through a queue of 16
-entries, sized from this latency. The most entries that one 8-wide node
-hands out is eight, and a node of eight leaf children takes collapse six
-opens of six cycles, 36 cycles, to select. A run of one-triangle leaves
-passes the leaf unit at one every four cycles (four fields), each in 11
-cycles, so the eighth leaf of a node has merged its last field 11 + 7 x 4
-= 39 cycles after the first leaf's read, and its entry left the queue
-before that, at its placement 5 cycles after its read, 33 cycles after the
-first. That is within the 36 cycles in which collapse selects the next
-node of eight, so the queue holds the entries of at most two nodes, 16.
+entries, sized from this latency so that collapse can hand out the entries
+of a whole 8-wide node while the leaf unit still works on the node before.
+A node hands out at most eight entries, and a node of eight leaf children
+takes collapse six opens of six cycles, 36 cycles, to select. In a run of
+one-triangle leaves the leaf unit reads one every three cycles and merges
+the last field of one every four cycles, so leaf k (from 0) is read in
+cycle 1 + 3k, placed in cycle 6 + 3k or later, and done in cycle 11 + 4k.
+The eighth is placed in cycle 31 and done in cycle 39, and its entry left
+the queue for the leaf unit's own three-entry queue in cycle 20. A node's
+eight entries have therefore all left the queue within 36 cycles, before
+collapse can select a further node of eight, and the queue holds at most
+the entries of two nodes, 16. In such runs it holds 8 or 9. With larger
+leaves it can fill, and collapse then waits behind the slower leaf unit,
+which costs no rate.
 
 12. Reference workload
 ======================
