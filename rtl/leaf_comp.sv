@@ -384,6 +384,17 @@ module leaf_comp
 
   logic [2:0]    slot_state;
   logic [6:0]    block_state;
+  logic          place_go;
+  logic [2:0]    place_take;
+  logic [2:0]    place_slot;
+  logic [6:0]    place_block;
+  logic          place_move;
+  logic          place_whole;
+  logic          place_end_block;
+  logic          place_blk_end;
+  logic [3:0]    place_after;
+  logic [2:0]    slot_next;
+  logic [6:0]    block_next;
   logic [1:0]    piece_start;
   logic          piece_opening;
   logic [2:0]    piece_count;
@@ -445,17 +456,6 @@ module leaf_comp
   end
 
   // Decision for the piece at the head of the entry (spec 8.3)
-  logic          place_go;
-  logic [2:0]    place_take;
-  logic [2:0]    place_slot;
-  logic [6:0]    place_block;
-  logic          place_move;
-  logic          place_whole;
-  logic          place_end_block;
-  logic          place_blk_end;
-  logic [3:0]    place_after;
-  logic [2:0]    slot_next;
-  logic [6:0]    block_next;
 
   always_comb begin
     logic [2:0] split_here;

@@ -460,6 +460,7 @@ module vertex_scan (
   // Counts of distinct vertices of start k in triangles k to t, for each
   // start and each last triangle t >= k, and width flags of each start
   logic [3:0]    start_count [4];
+  logic [3:0]    later_count [1:3];
   logic [3:0]    counts [4][4];
   logic [8:0]    flags [4];
   logic [3:0]    entry_start;
@@ -480,14 +481,19 @@ module vertex_scan (
   always_ff @(posedge clk) begin
     for (int k = 1; k < 4; k++) begin
       if (entering && now_index == 2'(k)) begin
-        start_count[k] <= 4'd0;
+        later_count[k] <= 4'd0;
       end else if (compare_go && fresh_start[k] && step_index >= 2'(k)) begin
-        start_count[k] <= start_count[k] + 4'd1;
+        later_count[k] <= later_count[k] + 4'd1;
       end
     end
   end
 
-  assign start_count[0] = vertex_count;
+  always_comb begin
+    start_count[0] = vertex_count;
+    for (int k = 1; k < 4; k++) begin
+      start_count[k] = later_count[k];
+    end
+  end
 
   // Counts of triangles past the entry's end are never read, but they are
   // reset so that the summary carries no unknown bits
@@ -506,23 +512,26 @@ module vertex_scan (
   // Flags gather each vertex as it moves to the compare stage. A start's
   // flags restart as its triangle enters, from the triangle's inner
   // differences (start 0 takes those from the vertices' own flags).
-  always_ff @(posedge clk) begin
+  // Start 3 has no later triangle, so its flags come from the inner
+  // differences alone
+  logic [8:0]    gathered [4];
+
+  always_comb begin
     for (int k = 0; k < 3; k++) begin
+      gathered[k] = (entering || feed_step) ? feed_flags[k] : 9'd0;
+    end
+    gathered[3] = 9'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
       if (rst) begin
         flags[k] <= 9'd0;
       end else if (entering && (now_first || (now_index == 2'(k) && k != 0))) begin
         flags[k] <= (now_index == 2'(k) && k != 0) ? inner_flags : 9'd0;
-      end else if (entering || feed_step) begin
-        flags[k] <= flags[k] | feed_flags[k];
+      end else begin
+        flags[k] <= flags[k] | gathered[k];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flags[3] <= 9'd0;
-    end else if (entering && (now_first || now_index == 2'd3)) begin
-      flags[3] <= (now_index == 2'd3) ? inner_flags : 9'd0;
     end
   end
 
