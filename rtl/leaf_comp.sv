@@ -204,12 +204,20 @@ module leaf_comp
   logic          tag_single [3];
   logic [2:0]    tag_format [3];
 
+  // Position 3 is past the queue and reads entry 0, whose fields then go
+  // unused
+  logic          at_second;
+  logic          at_third;
+
   assign read_exists = 2'(read_position) < queue_count;
-  assign read_link = queue_link[read_position == 2'd3 ? 2'd0 : read_position];
-  assign read_slot = queue_slot[read_position == 2'd3 ? 2'd0 : read_position];
-  assign read_first = queue_first[read_position == 2'd3 ? 2'd0 : read_position];
-  assign read_count = queue_count_triangles[read_position == 2'd3 ? 2'd0 : read_position];
-  assign read_format = queue_format[read_position == 2'd3 ? 2'd0 : read_position];
+  assign at_second = read_position == 2'd1;
+  assign at_third = read_position == 2'd2;
+  assign read_link = at_third ? queue_link[2] : (at_second ? queue_link[1] : queue_link[0]);
+  assign read_slot = at_third ? queue_slot[2] : (at_second ? queue_slot[1] : queue_slot[0]);
+  assign read_first = at_third ? queue_first[2] : (at_second ? queue_first[1] : queue_first[0]);
+  assign read_count = at_third ? queue_count_triangles[2]
+                               : (at_second ? queue_count_triangles[1] : queue_count_triangles[0]);
+  assign read_format = at_third ? queue_format[2] : (at_second ? queue_format[1] : queue_format[0]);
 
   assign read_skip = read_exists && read_link;
   assign tri_rd_valid = read_exists
@@ -336,19 +344,25 @@ module leaf_comp
   logic [3:0]    summary_entry;
   logic [2:0]    summary_record;
 
-  // Pairs with last < start never occur; padding keeps every place in range
-  function automatic logic [3:0] count_of(input logic [39:0] counts, input logic [1:0] start, input logic [1:0] last);
-    logic [3:0]  place;
-    logic [63:0] padded;
-    padded = {24'd0, counts};
-    case (start)
-      2'd0: place = {2'd0, last};
-      2'd1: place = 4'd3 + {2'd0, last};
-      2'd2: place = 4'd5 + {2'd0, last};
-      default: place = 4'd9;
-    endcase
-    return padded[4*place +: 4];
-  endfunction
+  // The ten counts by {start, last}; pairs with last < start never occur
+  // and read zero
+  logic [3:0]    pair_count [16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      pair_count[i] = 4'd0;
+    end
+    pair_count[0] = summary_counts[3:0];
+    pair_count[1] = summary_counts[7:4];
+    pair_count[2] = summary_counts[11:8];
+    pair_count[3] = summary_counts[15:12];
+    pair_count[5] = summary_counts[19:16];
+    pair_count[6] = summary_counts[23:20];
+    pair_count[7] = summary_counts[27:24];
+    pair_count[10] = summary_counts[31:28];
+    pair_count[11] = summary_counts[35:32];
+    pair_count[15] = summary_counts[39:36];
+  end
 
   assign scan_take = scan_done && !summary_valid;
 
@@ -403,6 +417,7 @@ module leaf_comp
   logic          slots_valid;
   logic          slots_load;
   logic [3:0]    taken_slots [4];
+  logic [5:0]    place_codes;
   logic [3:0]    start_slots [4];
   logic          fits_here [4];
   logic          fits_fresh [4];
@@ -421,8 +436,7 @@ module leaf_comp
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       taken_slots[j] = piece_slots_of(scan_codes[5:0], scan_counts[4*j +: 4], j + 1);
-      start_slots[j] = piece_slots_of(summary_codes[6*piece_start +: 6],
-                                      count_of(summary_counts, piece_start, piece_start + 2'(j)), j + 1);
+      start_slots[j] = piece_slots_of(place_codes, pair_count[{piece_start, piece_start + 2'(j)}], j + 1);
     end
   end
 
@@ -559,12 +573,11 @@ module leaf_comp
   // Piece as placed: its vertex count, widths, and the list index of its
   // base vertex, vertex 0 of its first triangle
   logic [3:0]    place_count;
-  logic [5:0]    place_codes;
   logic [2:0]    place_end;
   logic [3:0]    place_base;
 
   assign place_end = {1'b0, piece_start} + place_take;
-  assign place_count = count_of(summary_counts, piece_start, 2'(place_end - 3'd1));
+  assign place_count = pair_count[{piece_start, 2'(place_end - 3'd1)}];
   assign place_codes = summary_codes[6*piece_start +: 6];
   assign base_index = summary_record + 3'(piece_start);
   assign place_base = piece_opening ? 4'd0 : base_data;
@@ -800,8 +813,12 @@ module leaf_comp
   logic          unseen [3];
   logic          found;
   logic [1:0]    found_at;
+  logic [3:0]    found_number;
   logic          more;
   logic [3:0]    pick_count;
+  logic [15:0]   seen_read;
+
+  assign seen_read = {4'd0, walk_seen};
 
   assign walk_start = header_read;
   assign walk_step = !walk_start && (delta_read || !pick_valid) && source_left > 4'(delta_read) && source_mapped;
@@ -813,19 +830,21 @@ module leaf_comp
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       position[p] = walk_data[4*p +: 4];
-      unseen[p] = position[p] < 4'(ENTRIES) && !walk_seen[position[p] < 4'(ENTRIES) ? position[p] : 4'd0];
+      unseen[p] = position[p] < 4'(ENTRIES) && !seen_read[position[p]];
     end
     found = 1'b0;
     found_at = 2'd0;
+    found_number = 4'd0;
     for (int p = 2; p >= 0; p--) begin
       if (unseen[p]) begin
         found = 1'b1;
         found_at = 2'(p);
+        found_number = position[p];
       end
     end
     more = 1'b0;
     for (int p = 0; p < 3; p++) begin
-      if (unseen[p] && 2'(p) > found_at && position[p] != position[found_at]) begin
+      if (unseen[p] && 2'(p) > found_at && position[p] != found_number) begin
         more = 1'b1;
       end
     end
@@ -837,26 +856,32 @@ module leaf_comp
   assign mapped_start = walk_start && (header_from_held ? held_start_triangle != 2'd0 : !piece_opening);
   assign walk_picks = (mapped_start && (header_from_held ? held_count : place_count) > 4'd1) || walk_step;
 
+  // Each register has one enable and one select: a start of the walk at
+  // start 0 begins with list index 1, a pick takes the walk's choice, and a
+  // delta read of a start-0 piece steps the index
+  logic          pick_step;
+
+  assign pick_step = walk_start || walk_picks || delta_read;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
       pick_number <= 4'd0;
+    end else if (pick_step) begin
+      pick_valid <= walk_picks ? found : (walk_start || pick_valid);
+      pick_number <= walk_picks ? found_number : (walk_start ? 4'd1 : pick_number + 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       walk_record <= 3'd0;
       seen <= 12'd0;
       pick_count <= 4'd0;
-    end else if (walk_start || walk_step || delta_read) begin
-      if (walk_start && !mapped_start) begin
-        pick_valid <= 1'b1;
-        pick_number <= 4'd1;
-      end else if (walk_picks) begin
-        pick_valid <= found;
-        pick_number <= position[found_at];
-        walk_record <= (found && more) ? walk_at : walk_at + 3'd1;
-        seen <= walk_seen | (found ? 12'd1 << position[found_at] : 12'd0);
-        pick_count <= walk_count + 4'(found);
-      end else begin
-        pick_number <= pick_number + 4'd1;
-      end
+    end else if (walk_picks) begin
+      walk_record <= (found && more) ? walk_at : walk_at + 3'd1;
+      seen <= walk_seen | (found ? 12'd1 << found_number : 12'd0);
+      pick_count <= walk_count + 4'(found);
     end
   end
 
@@ -868,7 +893,7 @@ module leaf_comp
         map[i] <= 4'd0;
       end else if (mapped_start && (header_from_held ? held_base : place_base) == 4'(i)) begin
         map[i] <= 4'd0;
-      end else if (walk_picks && found && position[found_at] == 4'(i)) begin
+      end else if (walk_picks && found && found_number == 4'(i)) begin
         map[i] <= map_next;
       end
     end
@@ -896,9 +921,17 @@ module leaf_comp
     endcase
   endfunction
 
-  function automatic logic [3:0] mapped(input logic [3:0] number, input logic [3:0] table_entry [ENTRIES], input logic use_map);
-    return use_map ? table_entry[number < 4'(ENTRIES) ? number : 4'd0] : number;
-  endfunction
+  // Indices 12 to 15 never occur and map to zero
+  logic [3:0]    map_read [16];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      map_read[i] = map[i];
+    end
+    for (int i = ENTRIES; i < 16; i++) begin
+      map_read[i] = 4'd0;
+    end
+  end
 
   // Delta field packing
   logic [95:0]   delta;
@@ -959,9 +992,9 @@ module leaf_comp
 
   assign triangle_field = {84'd0,
                            record_data[43:12],
-                           mapped(record_data[11:8], map, form_mapped),
-                           mapped(record_data[7:4], map, form_mapped),
-                           mapped(record_data[3:0], map, form_mapped)};
+                           form_mapped ? map_read[record_data[11:8]] : record_data[11:8],
+                           form_mapped ? map_read[record_data[7:4]] : record_data[7:4],
+                           form_mapped ? map_read[record_data[3:0]] : record_data[3:0]};
 
   // Field stage state
   logic          form_go;
@@ -972,19 +1005,24 @@ module leaf_comp
   always_ff @(posedge clk) begin
     if (rst) begin
       form_active <= 1'b0;
+    end else if (header_go || (form_go && form_triangle)) begin
+      form_active <= header_go ? !held_link : !form_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       form_deltas <= 4'd0;
+    end else if (header_go || (form_go && form_delta)) begin
+      form_deltas <= header_go ? held_count - 4'd1 : form_deltas - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       form_triangles <= 3'd0;
-    end else if (form_go) begin
-      if (header_go) begin
-        form_active <= !held_link;
-        form_deltas <= held_count - 4'd1;
-        form_triangles <= held_take;
-      end else if (form_delta) begin
-        form_deltas <= form_deltas - 4'd1;
-      end else begin
-        form_active <= !form_last;
-        form_triangles <= form_triangles - 3'd1;
-      end
+    end else if (header_go || (form_go && form_triangle)) begin
+      form_triangles <= header_go ? held_take : form_triangles - 3'd1;
     end
   end
 

@@ -314,6 +314,7 @@ module vertex_scan (
   logic [2:0]         record_head;
   logic [3:0]         record_used;
   logic [3:0]         step_number [2];
+  logic               done_at_head;
 
   always_comb begin
     match_number = 4'd0;
@@ -345,9 +346,17 @@ module vertex_scan (
   assign compare_go = step_valid
                       && used != 5'(ENTRIES)
                       && (step_corner != 2'd2 || record_used != 4'(RECORDS));
+  // Heads 12 to 15 never occur
+  always_comb begin
+    done_at_head = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      done_at_head = done_at_head | (entry_done[i] && head == 4'(i));
+    end
+  end
+
   // An entry read for its last use at the head leaves at once; one read
   // for its last use behind the head waits there as done
-  assign release_head = entry_done[head] || (vertex_free && free_index == head);
+  assign release_head = done_at_head || (vertex_free && free_index == head);
 
   always_ff @(posedge clk) begin
     if (rst) begin
