@@ -172,6 +172,7 @@ module vertex_scan (
   logic          step_last;
   logic          step_sharing;
   logic          step_fast;
+  logic [8:0]    step_flags [3];
 
   logic          compare_go;
   logic          step_free;
@@ -183,7 +184,6 @@ module vertex_scan (
   logic [8:0]    feed_flags [3];
   logic [8:0]    inner_first;
   logic [8:0]    inner_second;
-  logic [8:0]    inner_flags;
   logic          inner_one;
   logic          inner_two;
   logic [1:0]    single_count;
@@ -235,7 +235,6 @@ module vertex_scan (
   // Inner differences of the entering triangle, and the one-triangle count
   assign inner_first = range_flags(arriving[1], arriving[0]);
   assign inner_second = range_flags(arriving[2], arriving[0]);
-  assign inner_flags = inner_first | inner_second;
   assign inner_one = |inner_first[2:0];
   assign inner_two = |inner_second[2:0] && arriving[2] != arriving[1];
   assign single_count = now_sharing ? 2'd1 + 2'(inner_one) + 2'(inner_two) : 2'd3;
@@ -284,6 +283,9 @@ module vertex_scan (
       step_last <= (entering ? now_last : feed_last) && feed_corner == 2'd2;
       step_sharing <= entering ? now_sharing : feed_sharing;
       step_fast <= entering ? fast : feed_fast;
+      for (int k = 0; k < 3; k++) begin
+        step_flags[k] <= feed_flags[k];
+      end
     end
   end
 
@@ -518,18 +520,40 @@ module vertex_scan (
     end
   end
 
-  // Flags gather each vertex as it moves to the compare stage. A start's
-  // flags restart as its triangle enters, from the triangle's inner
-  // differences (start 0 takes those from the vertices' own flags).
-  // Start 3 has no later triangle, so its flags come from the inner
-  // differences alone
+  // Flags gather each vertex at its compare. A start's flags restart as its
+  // triangle enters, and take the triangle's inner differences in the next
+  // cycle, registered on the way since they follow a subtraction on the
+  // read register; start 0 takes those through its vertices' own flags.
+  // The compare stage then holds an earlier triangle, whose flags for that
+  // start are zero.
+  logic          inner_valid;
+  logic [1:0]    inner_start;
+  logic [8:0]    inner_held [2];
   logic [8:0]    gathered [4];
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      gathered[k] = (entering || feed_step) ? feed_flags[k] : 9'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inner_valid <= 1'b0;
+    end else begin
+      inner_valid <= entering && !now_first;
     end
-    gathered[3] = 9'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (entering) begin
+      inner_start <= now_index;
+      inner_held[0] <= inner_first;
+      inner_held[1] <= inner_second;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      gathered[k] = (inner_valid && inner_start == 2'(k)) ? inner_held[0] | inner_held[1] : 9'd0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      gathered[k] = gathered[k] | (compare_go ? step_flags[k] : 9'd0);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -537,7 +561,7 @@ module vertex_scan (
       if (rst) begin
         flags[k] <= 9'd0;
       end else if (entering && (now_first || (now_index == 2'(k) && k != 0))) begin
-        flags[k] <= (now_index == 2'(k) && k != 0) ? inner_flags : 9'd0;
+        flags[k] <= 9'd0;
       end else begin
         flags[k] <= flags[k] | gathered[k];
       end
@@ -553,7 +577,7 @@ module vertex_scan (
   // that its vertices cannot wait in the compare stage behind the summary.
   logic          fast_valid;
   logic [3:0]    fast_count;
-  logic [8:0]    fast_flags;
+  logic [8:0]    fast_flags [2];
   logic [1:0]    entry_minimum;
 
   // The compare stage may claim an entry and a record in the same cycle
@@ -563,7 +587,8 @@ module vertex_scan (
   always_ff @(posedge clk) begin
     if (fast) begin
       fast_count <= {2'd0, single_count};
-      fast_flags <= inner_flags;
+      fast_flags[0] <= inner_first;
+      fast_flags[1] <= inner_second;
     end
   end
 
@@ -605,7 +630,7 @@ module vertex_scan (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      sum_codes[6*k +: 6] = width_codes((fast_valid && k == 0) ? fast_flags : flags[k], entry_minimum);
+      sum_codes[6*k +: 6] = width_codes((fast_valid && k == 0) ? fast_flags[0] | fast_flags[1] : flags[k], entry_minimum);
     end
     sum_counts = 40'd0;
     sum_counts[3:0] = fast_valid ? fast_count : counts[0][0];
