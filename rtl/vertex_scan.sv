@@ -150,10 +150,8 @@ module vertex_scan (
   // ==========================================================================
 
   // A triangle enters with vertex 0 going to the compare stage; vertices 1
-  // and 2 follow from the holds. Each vertex leaves with its width flags
-  // against the entry's base (start 0) and the bases of starts 1 and 2.
-  // Start 3 and each start's own triangle take their flags from the
-  // triangle's two inner differences, formed as it enters.
+  // and 2 follow from the holds. Vertex 0 of triangles 0 to 2 becomes the
+  // base of its start as it enters.
 
   logic [95:0]   hold_first;
   logic [95:0]   hold_second;
@@ -172,7 +170,6 @@ module vertex_scan (
   logic          step_last;
   logic          step_sharing;
   logic          step_fast;
-  logic [8:0]    step_flags [3];
 
   logic          compare_go;
   logic          step_free;
@@ -181,7 +178,6 @@ module vertex_scan (
   logic [95:0]   feed_vertex;
   logic [1:0]    feed_corner;
   logic [1:0]    feed_vertex_index;
-  logic [8:0]    feed_flags [3];
   logic [8:0]    inner_first;
   logic [8:0]    inner_second;
   logic          inner_one;
@@ -212,23 +208,6 @@ module vertex_scan (
       feed_vertex = hold_second;
       feed_corner = 2'd2;
       feed_vertex_index = feed_index;
-    end
-  end
-
-  // The base of the entering triangle's own start is loaded as it enters, so
-  // its vertex 0 takes no flags from that start
-  always_comb begin
-    feed_flags[0] = range_flags(feed_vertex, base[0]);
-    feed_flags[1] = range_flags(feed_vertex, base[1]);
-    feed_flags[2] = range_flags(feed_vertex, base[2]);
-    if (feed_left == 2'd0 && now_first) begin
-      feed_flags[0] = 9'd0;
-    end
-    if (feed_vertex_index < 2'd2) begin
-      feed_flags[1] = 9'd0;
-    end
-    if (feed_vertex_index != 2'd3) begin
-      feed_flags[2] = 9'd0;
     end
   end
 
@@ -283,9 +262,6 @@ module vertex_scan (
       step_last <= (entering ? now_last : feed_last) && feed_corner == 2'd2;
       step_sharing <= entering ? now_sharing : feed_sharing;
       step_fast <= entering ? fast : feed_fast;
-      for (int k = 0; k < 3; k++) begin
-        step_flags[k] <= feed_flags[k];
-      end
     end
   end
 
@@ -520,14 +496,14 @@ module vertex_scan (
     end
   end
 
-  // Flags gather each vertex at its compare. A start's flags restart as its
-  // triangle enters, and take the triangle's inner differences in the next
-  // cycle, registered on the way since they follow a subtraction on the
-  // read register; start 0 takes those through its vertices' own flags.
-  // The compare stage then holds an earlier triangle, whose flags for that
-  // start are zero.
+  // Flags gather each vertex at its compare, against the base of every
+  // start whose triangles it lies in. Start 3 has no base register: its
+  // flags are its triangle's inner differences, registered for one cycle
+  // after the triangle enters since they follow a subtraction on the read
+  // register. A start's flags restart as its triangle enters; the compare
+  // stage then holds an earlier triangle, whose flags for that start are
+  // zero.
   logic          inner_valid;
-  logic [1:0]    inner_start;
   logic [8:0]    inner_held [2];
   logic [8:0]    gathered [4];
 
@@ -535,25 +511,22 @@ module vertex_scan (
     if (rst) begin
       inner_valid <= 1'b0;
     end else begin
-      inner_valid <= entering && !now_first;
+      inner_valid <= entering && now_index == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
     if (entering) begin
-      inner_start <= now_index;
       inner_held[0] <= inner_first;
       inner_held[1] <= inner_second;
     end
   end
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      gathered[k] = (inner_valid && inner_start == 2'(k)) ? inner_held[0] | inner_held[1] : 9'd0;
-    end
     for (int k = 0; k < 3; k++) begin
-      gathered[k] = gathered[k] | (compare_go ? step_flags[k] : 9'd0);
+      gathered[k] = (compare_go && step_index >= 2'(k)) ? range_flags(step_vertex, base[k]) : 9'd0;
     end
+    gathered[3] = inner_valid ? inner_held[0] | inner_held[1] : 9'd0;
   end
 
   always_ff @(posedge clk) begin
