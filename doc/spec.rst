@@ -568,12 +568,13 @@ Stage       Work in the cycle
 Read        A triangle read is granted at the ``tri_buf`` port. Its data is
             in the read register three cycles later.
 Feed        One vertex of the triangle in the feed moves to the compare
-            stage. Its width flags are formed against the entry's base
-            vertex and against vertex 0 of each earlier triangle from
-            triangle 1 on, and are gathered into the entry's flags.
+            stage. Vertex 0 of triangles 0 to 2 becomes its start's base.
 Compare     The vertex is compared with the entry's vertices in the store
-            and written to the store. The third vertex writes the
-            triangle's record of three list indices and its primitive ID.
+            and written to the store. Its width flags are formed against
+            the entry's base vertex and against vertex 0 of each earlier
+            triangle from triangle 1 on, and are gathered into the entry's
+            flags. The third vertex writes the triangle's record of three
+            list indices and its primitive ID.
 Summary     One cycle after the entry's last compare, its widths and
             vertex counts are registered with the slot counts of its first
             piece.
@@ -613,8 +614,10 @@ appearance in triangle i, is differenced against vertex 0 of triangles 1
 to i, and start k counts every vertex that appears in triangle k or later
 exactly once, whether or not it also appears earlier. A vertex is new to
 start k when it is new to the entry or its store entry last appeared before
-triangle k. The differences against the triangle's own vertex 0 are formed
-from the read register as the triangle enters the feed. After a split at k,
+triangle k. Start 3 has no base register: its flags come from the
+differences of triangle 3's vertices 1 and 2 to its vertex 0, formed from
+the read register as the triangle enters the feed and registered for one
+cycle. After a split at k,
 the slot counts of start k are formed in the next cycle and the remainder
 is placed in the cycle after. The summary stays with its entry until the
 entry's last piece is placed. A later entry whose scan ends meanwhile keeps
@@ -804,7 +807,11 @@ The bench's ``unshared_rate`` run prints
 The outline is an L, a bounding box of 336.744 x 240.300 um whose northeast
 corner of 163.350 x 99.090 um belongs to the texture tag array. The L covers
 64,733 um2. Synthesis gave 17,453 um2 of cells with scan flops and the 12
-SRAMs 18,833 um2, which is 56.1% of the L. The outline is frozen in
+SRAMs 18,833 um2, which is 56.1% of the L. The leaf unit of section 11.2
+adds about 9,300 synthesized cells (96,117 to 105,431) and 1,220 um2 of cell
+area, most of it in the start bases and their three subtractions, the
+one-triangle differences, the walk of remainder pieces and the vertex
+register. After placement the cells take 18,775 um2, 58.1% of the L. The outline is frozen in
 ``flow/outline.tcl`` and does not grow afterwards.
 
 The notch is a placement blockage and an obstruction on every routing and
