@@ -188,7 +188,7 @@ Routed-layout gate      every item passed in both modes at 666.6 ps, setup
                         8.8 ps at SS, hold 11.5 ps at FF, no router violation,
                         no open
 Equivalence             the round's netlist equals the RTL with ``scan_en``
-                        held at 0 (EQUIVALENT, exit 0)
+                        held at 0
 ======================= ========================================================
 
 Three more partial sign-off runs were made on E3. ``--only

@@ -31,9 +31,13 @@ E0      R4 at B0     2       -21.5     -0.58     9.6                          19
 E1      ECO round 1  2       1.7       0         9.6                  0       19,373 um2   b0_eco
 E2      ECO round 1  2       3.1       0         9.6                  0       19,373 um2   b0_eco
 E3      ECO round 1  2       8.2       0         9.6                  0       19,374 um2   b0_eco
+R5      signed off   2       5.0       0         9.6       1 edge     0       19,373 um2   release
+B1      B0 signed    2       8.2       0         9.6                  0       19,374 um2   release
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
 Runs E0 to E3 are timed at the B0 period of 666.6 ps, E0 on the routed
-R4 database and E1 to E3 after one ECO round on it. Their WNS and hold are
+R4 database and E1 to E3 after one ECO round on it. R5 is the whole A0
+sign-off run of release 1.0 on R4's layout, rebuilt unchanged, and B1 the
+whole B0 sign-off run of E3's layout. Their WNS and hold are
 the sign-off command's slack check. The syntheses that set ``LANES`` are in
 the record synthesis_size.
