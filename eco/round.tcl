@@ -137,15 +137,44 @@ proc hold_slack {pins} {
     return $worst
 }
 
+# Worst setup slack through the drivers of a cell's inputs and through its
+# outputs. A larger cell loads its drivers, which slows every other path
+# through them.
+proc driver_pins {inst} {
+    set pins [output_pins $inst]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+            lappend pins [get_pins [string map {[ \\[ ] \\] * \\*} $name]]
+        }
+    }
+    return $pins
+}
+
+proc setup_slack {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
 # Changes a cell to each candidate master in turn and keeps the one that
-# gives the endpoint the most setup slack, if it gains any and leaves hold
-# at FF at the margin or no worse than it was. Returns 1 if a master was
+# gives the most setup slack, the worse of the endpoint's and that through
+# the cell's drivers, if it gains any and leaves hold at FF at the margin or
+# no worse than it was. Returns 1 if a master was
 # kept.
 proc try_masters {inst candidates endpoint cost} {
     set old [$inst getMaster]
     set pins [output_pins $inst]
     set hold_before [hold_slack $pins]
-    set slack_before [get_property $endpoint slack_max]
+    set drivers [driver_pins $inst]
+    set slack_before [expr {min([get_property $endpoint slack_max], [setup_slack $drivers])}]
     set best {}
     set best_slack $slack_before
     foreach master $candidates {
@@ -153,7 +182,7 @@ proc try_masters {inst candidates endpoint cost} {
         if {$::area_added + $area > $::area_budget} { dict set ::capped area 1; continue }
         if {![replace_cell [$inst getName] [$master getName]]} continue
         set hold [hold_slack $pins]
-        set slack [get_property $endpoint slack_max]
+        set slack [expr {min([get_property $endpoint slack_max], [setup_slack $drivers])}]
         if {$hold < $::eco_hold_margin && $hold < $hold_before} {
             incr ::hold_rejects
         } elseif {$slack > $best_slack + 0.05} {
