@@ -451,6 +451,11 @@ module bvh_encoder_tb;
   // first header
   task automatic measured_batch(input treelet batch [$], input string what, output int first,
                                 output longint unsigned offsets [$]);
+    // The input rests at a phase of the core cycle count (spec 11.3), so a
+    // batch starts at the same phase as every other
+    while (core_cycle % 3 != 0) begin
+      core_cycles(1);
+    end
     first = scoreboard_pkg::header_cycle.size();
     l2_move_cycle.delete();
     l2_recording = 1'b1;
