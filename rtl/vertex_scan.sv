@@ -398,8 +398,14 @@ module vertex_scan (
     end
   end
 
-  assign vertex_data = read_vertex[vertex_index];
-  assign vertex_last = read_last[vertex_index];
+  // A one-triangle entry is placed before its last vertex is written. When
+  // its vertex 1 repeats vertex 0, the vertex 2 under compare is the list's
+  // second vertex and is read from the compare stage.
+  logic bypass;
+
+  assign bypass = step_valid && step_fast && step_corner == 2'd2 && vertex_index == tail;
+  assign vertex_data = bypass ? step_vertex : read_vertex[vertex_index];
+  assign vertex_last = bypass ? step_index : read_last[vertex_index];
 
   // ==========================================================================
   // Triangle records

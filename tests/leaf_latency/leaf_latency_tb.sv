@@ -39,6 +39,8 @@ module leaf_latency_tb;
   logic [9:0]    pos_value;
 
   logic          blk_valid;
+  logic          blk_low_taken;
+  logic          blk_ready;
   logic [1023:0] blk_data;
   logic [6:0]    blk_index;
   logic          blk_slot;
@@ -46,8 +48,9 @@ module leaf_latency_tb;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
-  // No contention: the read port, the position port and the block port are
-  // always ready
+  // No contention: the read port and the position port are always ready,
+  // and the egress takes a block's two beats in the two cycles after it
+  // closes, as lane_egress does with no node record waiting
   leaf_comp dut (
     .clk               (clk),
     .rst               (rst),
@@ -69,12 +72,23 @@ module leaf_latency_tb;
     .pos_ready         (1'b1),
     .pos_value         (pos_value),
     .blk_valid         (blk_valid),
-    .blk_ready         (1'b1),
+    .blk_low_taken     (blk_low_taken),
+    .blk_ready         (blk_ready),
     .blk_data          (blk_data),
     .blk_index         (blk_index),
     .blk_slot          (blk_slot),
     .blk_end           (blk_end)
   );
+
+  // Egress: the first beat takes the lower half, the second the upper half
+  logic second_beat = 1'b0;
+
+  assign blk_low_taken = !second_beat && blk_valid === 1'b1;
+  assign blk_ready     = second_beat;
+
+  always @(posedge clk) begin
+    second_beat <= !rst && blk_low_taken;
+  end
 
   // ==========================================================================
   // Reporting
@@ -138,6 +152,8 @@ module leaf_latency_tb;
   // register, the end of the latency.
   wire field_merge = dut.u_leaf_pack.field_valid === 1'b1 && dut.u_leaf_pack.field_ready === 1'b1;
 
+  block_t first_half;
+
   always @(posedge clk) begin
     block_t seen;
     cycle <= cycle + 1;
@@ -152,11 +168,15 @@ module leaf_latency_tb;
       if (pos_valid === 1'b1) begin
         position.push_back(int'(pos_value));
       end
-      if (blk_valid === 1'b1) begin
-        seen.data  = blk_data;
-        seen.index = blk_index;
-        seen.slot  = blk_slot;
-        seen.last  = blk_end;
+      if (blk_low_taken) begin
+        first_half.data  = blk_data;
+        first_half.index = blk_index;
+        first_half.slot  = blk_slot;
+        first_half.last  = blk_end;
+      end
+      if (blk_ready) begin
+        seen = first_half;
+        seen.data[1023:512] = blk_data[1023:512];
         block.push_back(seen);
       end
       if ($isunknown({tri_rd_valid, pos_valid, blk_valid, leaf_ready})) begin
