@@ -70,10 +70,9 @@ module leaf_pack (
   // The line is the block register. A complete line goes to the egress by
   // halves: the lower half is cleared in the cycle in which the egress takes
   // the first beat, and the upper half with the second. Fields of the next
-  // block merge into a half from the cycle in which it is cleared, so a
-  // piece that starts the next block waits for no hand-off. A piece moved
-  // to the next block closes the line in the cycle in which its header
-  // enters the field register.
+  // block merge into a half from the cycle after it is cleared. A piece
+  // moved to the next block closes the line in the cycle in which its
+  // header enters the field register.
 
   logic [255:0]  window;
   logic [2:0]    word;
@@ -97,10 +96,15 @@ module leaf_pack (
   end
 
   // The upper half still belongs to the block before from the close until
-  // the egress takes the second beat
-  assign low_busy = blk_valid && !blk_low_taken;
-  assign high_busy = (blk_valid || high_held) && !blk_ready;
-  assign hold = field_valid && (low_busy || (high_busy && offset_next > 11'd512));
+  // the egress has taken the second beat. The hold reads only registers, so
+  // that the egress's ready does not reach the field sequence in the same
+  // cycle. A field that starts below bit 384 ends below bit 512.
+  logic upper;
+
+  assign upper = position[9] || (position[8] && position[7]);
+  assign low_busy = blk_valid;
+  assign high_busy = blk_valid || high_held;
+  assign hold = field_valid && (low_busy || (high_busy && upper));
   assign advance = !hold;
   assign merge = field_valid && !hold;
 
