@@ -295,6 +295,8 @@ module leaf_comp
   logic [43:0]   record_data;
   logic [2:0]    walk_index;
   logic [11:0]   walk_data;
+  logic [2:0]    start_index;
+  logic [11:0]   start_data;
   logic [2:0]    base_index;
   logic [3:0]    base_data;
   logic          record_pop;
@@ -326,6 +328,8 @@ module leaf_comp
     .record_data  (record_data),
     .walk_index   (walk_index),
     .walk_data    (walk_data),
+    .start_index  (start_index),
+    .start_data   (start_data),
     .base_index   (base_index),
     .base_data    (base_data),
     .record_pop   (record_pop)
@@ -575,12 +579,28 @@ module leaf_comp
   logic [3:0]    place_count;
   logic [2:0]    place_end;
   logic [3:0]    place_base;
+  logic [2:0]    place_record;
 
   assign place_end = {1'b0, piece_start} + place_take;
   assign place_count = pair_count[{piece_start, 2'(place_end - 3'd1)}];
   assign place_codes = summary_codes[6*piece_start +: 6];
   assign base_index = summary_record + 3'(piece_start);
-  assign place_base = piece_opening ? 4'd0 : base_data;
+
+  // First record and base index of the head piece: those of the entry as
+  // its summary is taken, and those of a remainder in the cycle in which its
+  // slot counts are loaded, the cycle before it can be placed
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_record <= 3'd0;
+      place_base <= 4'd0;
+    end else if (scan_take) begin
+      place_record <= scan_record;
+      place_base <= 4'd0;
+    end else if (summary_valid && !slots_valid) begin
+      place_record <= base_index;
+      place_base <= base_data;
+    end
+  end
 
   // Placed piece waiting for the field sequence. Its header vertex may
   // already sit in the vertex register.
@@ -651,7 +671,7 @@ module leaf_comp
       held_blk_end <= place_blk_end;
       held_treelet <= entry_slot;
       held_entry <= summary_entry;
-      held_record <= summary_record + 3'(piece_start);
+      held_record <= place_record;
       held_base <= place_base;
     end
   end
@@ -806,55 +826,75 @@ module leaf_comp
 
   logic          walk_start;
   logic          walk_step;
+  logic [2:0]    start_at;
+  logic [11:0]   start_seen;
   logic [2:0]    walk_at;
   logic [11:0]   walk_seen;
   logic [3:0]    walk_count;
-  logic [3:0]    position [3];
-  logic          unseen [3];
+  logic [5:0]    start_choice;
+  logic [5:0]    step_choice;
   logic          found;
-  logic [1:0]    found_at;
   logic [3:0]    found_number;
   logic          more;
   logic [3:0]    pick_count;
-  logic [15:0]   seen_read;
 
-  assign seen_read = {4'd0, walk_seen};
-
-  assign walk_start = header_read;
-  assign walk_step = !walk_start && (delta_read || !pick_valid) && source_left > 4'(delta_read) && source_mapped;
-  assign walk_at = walk_start ? (header_from_held ? held_record : summary_record + 3'(piece_start)) : walk_record;
-  assign walk_index = walk_at;
-  assign walk_seen = walk_start ? 12'd1 << (header_from_held ? held_base : place_base) : seen;
-  assign walk_count = walk_start ? 4'd1 : pick_count;
-
-  always_comb begin
+  // First position of a record whose vertex is not yet seen, as
+  // {found, more, number}, where more marks a further unseen vertex
+  function automatic logic [5:0] walk_choice(input logic [11:0] data, input logic [11:0] seen_bits);
+    logic [15:0] seen_read;
+    logic [3:0]  position [3];
+    logic        unseen [3];
+    logic        any;
+    logic [1:0]  at;
+    logic [3:0]  number;
+    logic        further;
+    seen_read = {4'd0, seen_bits};
     for (int p = 0; p < 3; p++) begin
-      position[p] = walk_data[4*p +: 4];
+      position[p] = data[4*p +: 4];
       unseen[p] = position[p] < 4'(ENTRIES) && !seen_read[position[p]];
     end
-    found = 1'b0;
-    found_at = 2'd0;
-    found_number = 4'd0;
+    any = 1'b0;
+    at = 2'd0;
+    number = 4'd0;
     for (int p = 2; p >= 0; p--) begin
       if (unseen[p]) begin
-        found = 1'b1;
-        found_at = 2'(p);
-        found_number = position[p];
+        any = 1'b1;
+        at = 2'(p);
+        number = position[p];
       end
     end
-    more = 1'b0;
+    further = 1'b0;
     for (int p = 0; p < 3; p++) begin
-      if (unseen[p] && 2'(p) > found_at && position[p] != found_number) begin
-        more = 1'b1;
+      if (unseen[p] && 2'(p) > at && position[p] != number) begin
+        further = 1'b1;
       end
     end
-  end
+    return {any, further, number};
+  endfunction
+
+  // The choice at a piece's first record and the choice at the walk's own
+  // record are formed side by side, since the header read that selects
+  // between them comes late in the cycle
+  assign walk_start = header_read;
+  assign walk_step = !walk_start && (delta_read || !pick_valid) && source_left > 4'(delta_read) && source_mapped;
+  assign start_at = header_from_held ? held_record : place_record;
+  assign start_seen = 12'd1 << (header_from_held ? held_base : place_base);
+  assign start_index = start_at;
+  assign walk_index = walk_record;
+  assign start_choice = walk_choice(start_data, start_seen);
+  assign step_choice = walk_choice(walk_data, seen);
+  assign walk_at = walk_start ? start_at : walk_record;
+  assign walk_seen = walk_start ? start_seen : seen;
+  assign walk_count = walk_start ? 4'd1 : pick_count;
+  assign {found, more, found_number} = walk_start ? start_choice : step_choice;
 
   logic          walk_picks;
   logic          mapped_start;
 
   assign mapped_start = walk_start && (header_from_held ? held_start_triangle != 2'd0 : !piece_opening);
-  assign walk_picks = (mapped_start && (header_from_held ? held_count : place_count) > 4'd1) || walk_step;
+  // A mapped piece of one vertex finds nothing in its first record, so its
+  // start needs no test of the piece's count
+  assign walk_picks = mapped_start || walk_step;
 
   // Each register has one enable and one select: a start of the walk at
   // start 0 begins with list index 1, a pick takes the walk's choice, and a

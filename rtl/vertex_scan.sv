@@ -45,6 +45,8 @@ module vertex_scan (
   output logic [43:0]   record_data,
   input  logic [2:0]    walk_index,
   output logic [11:0]   walk_data,
+  input  logic [2:0]    start_index,
+  output logic [11:0]   start_data,
   input  logic [2:0]    base_index,
   output logic [3:0]    base_data,
   input  logic          record_pop
@@ -444,6 +446,7 @@ module vertex_scan (
 
   assign record_data = record[record_head];
   assign walk_data = record[walk_index][11:0];
+  assign start_data = record[start_index][11:0];
   assign base_data = record[base_index][3:0];
 
   // ==========================================================================
