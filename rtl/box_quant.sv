@@ -301,23 +301,31 @@ module box_quant
   // Minimums compare as keys in which -0.0 and +0.0 are equal. A key is
   // {1, magnitude} for a value that is not negative and {0, ~magnitude} for
   // a negative one. The strict compare keeps the lower slot on equal keys.
+  //
+  // The child's key is compared both as a negative and as a non-negative
+  // value, and the result chosen by its sign last, since the test of its
+  // magnitude for zero would otherwise lead the compare. The compare
+  // enables a clock gate, whose check comes early in the cycle.
   logic [31:0] low_value    [3];
   logic        low_negative [3];
   logic [31:0] low_key      [3];
-  logic [31:0] min_key      [3];
+  logic        below        [3];
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      min_key[axis] = {!child_negative[axis],
-                       child_coords[32*axis +: 31] ^ {31{child_negative[axis]}}};
+      logic below_as_negative;
+      logic below_as_positive;
       low_key[axis] = {!low_negative[axis],
                        low_value[axis][30:0] ^ {31{low_negative[axis]}}};
+      below_as_negative = {1'b0, ~child_coords[32*axis +: 31]} < low_key[axis];
+      below_as_positive = {1'b1, child_coords[32*axis +: 31]} < low_key[axis];
+      below[axis] = child_negative[axis] ? below_as_negative : below_as_positive;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 3; axis++) begin
-      if (child_union && (child_union_first || (min_key[axis] < low_key[axis]))) begin
+      if (child_union && (child_union_first || below[axis])) begin
         low_value[axis]    <= child_coords[32*axis +: 32];
         low_negative[axis] <= child_negative[axis];
       end
