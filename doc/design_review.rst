@@ -150,7 +150,10 @@ bench run or flow step that covers it. Bench runs are named by their
      - medium
      - When only a read in flight blocks the bypass, the arbiter waits for
        it to land and then bypasses.
-     - ``l2_backpressure``, rate after a stall
+     - ``l2_backpressure``, rate after a stall, measured from an empty
+       encoder over the same treelets as before it, whose L2 beats must
+       leave in the same cycles. It reads 0.5820 beats per cycle after the
+       stall and 0.5820 before it (run R6).
    * - R2-4
      - Unshared 4-triangle leaves need 18 fields each, and the triangle
        writes of the next treelet starve the packer for at least 74 cycles.
@@ -161,7 +164,7 @@ bench run or flow step that covers it. Bench runs are named by their
        per lane. Release 1.0 measured 0.163, because its vertex scan
        compared one vertex per cycle, a split cancelled the read-ahead and
        the remainder was read and scanned again. The single-scan leaf unit
-       of section 3 meets the goal.
+       of section 3 measures 0.2775 (run R6).
    * - DR-14
      - A full treelet of 32 unshared 4-triangle leaves that all split
        brings 160 beats and needs about 512 field cycles, and the next
@@ -210,6 +213,16 @@ by a reviewer who had only the requirements and that specification,
 before its RTL was written. The table gives the findings, each answered in
 the specification (section 11) and the RTL that followed release 1.0.
 
+The first RTL of the change passed every run of the top-level bench, but
+the leaf unit's own bench found a fault that the top-level stream never
+met. A one-triangle leaf whose vertex 1 repeats vertex 0 is placed before
+its last vertex is written, so its second delta read the stale store entry
+and came out zero. The store now passes that vertex on from the compare
+stage (LR-11). That bench also had to follow the egress's two beats, which
+the first bench version did not drive. After routing, three paths of the
+change missed the B0 period by up to 50 ps after an ECO round, and each was
+cut at its cause (LR-12 to LR-14).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 46
@@ -253,4 +266,28 @@ the specification (section 11) and the RTL that followed release 1.0.
        implementer can read them wrongly.
      - medium or low
      - Restate each, with the counts worked.
+   * - LR-11
+     - A lone one-triangle leaf with vertex 1 equal to vertex 0 writes a
+       zero delta for vertex 2 (leaf unit's bench, sharing on).
+     - high
+     - A read of the list entry under compare takes the vertex from the
+       compare stage. ``make leaf-latency`` checks every block it writes.
+   * - LR-12
+     - The egress's ready from ``out_arb`` reached the whole field sequence
+       through the line's hold in the same cycle, 50 ps over at 666.6 ps.
+     - medium
+     - The hold reads registers only, at one cycle of fields per block
+       hand-off. ``unshared_rate`` still meets its goal.
+   * - LR-13
+     - A remainder's base index was read from its record in the cycle of its
+       placement, in front of the vertex read.
+     - medium
+     - Its first record and base index are registered in the cycle before
+       its placement, when its slot counts are formed.
+   * - LR-14
+     - The walk of a mapped piece chose its first record behind the late
+       header read, in front of the map writes.
+     - medium
+     - The choice at the piece's first record and at the walk's own record
+       are formed side by side and selected last.
 

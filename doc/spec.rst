@@ -618,8 +618,9 @@ triangle k. Start 3 has no base register: its flags come from the
 differences of triangle 3's vertices 1 and 2 to its vertex 0, formed from
 the read register as the triangle enters the feed and registered for one
 cycle. After a split at k,
-the slot counts of start k are formed in the next cycle and the remainder
-is placed in the cycle after. The summary stays with its entry until the
+the slot counts of start k are formed in the next cycle, with the
+remainder's first record and base index, and the remainder is placed in the
+cycle after. The summary stays with its entry until the
 entry's last piece is placed. A later entry whose scan ends meanwhile keeps
 its result in the scan stage, and the entry after it does not enter the
 feed until that result is taken. A piece that starts at triangle k > 0
@@ -640,16 +641,22 @@ in the cycle in which its triangle enters the feed. Its summary is then
 registered in the next cycle, while its vertices still pass the compare
 stage to the store. This holds when the store has room for four more
 vertices and two more records, and otherwise the entry waits for its last
-compare.
+compare. Its second delta vertex can be read while it is still in the
+compare stage, when vertex 1 repeats vertex 0, and the store then passes
+it on from that stage.
 
 ``leaf_pack`` hands a closed line to ``lane_egress`` by halves. Fields of
-the next block may merge into the lower 512 bits from the cycle in which
-the egress takes the first beat, and into the upper bits once it takes the
-second. A piece moved to the next block closes the line in the cycle in
-which its header is formed, and the header merges in the next cycle, when
-the egress takes the first beat. The egress takes it in that cycle when it
-is not sending a node record and ``out_arb`` grants the lane, and
-otherwise the field sequence waits a cycle or two.
+the next block may merge into the lower 512 bits from the cycle after the
+egress takes the first beat, and into the upper bits from the cycle after
+it takes the second. A field that starts at bit 384 or above waits for the
+upper half, since only such a field can reach past bit 512. The hold thus
+depends on registers alone, and the egress's ready, which comes from
+``out_arb`` late in the cycle, does not reach the field sequence. A piece
+moved to the next block closes the line in the cycle in which its header
+is formed. The egress takes the first beat in the next cycle when it is not
+sending a node record and ``out_arb`` grants the lane, and the header
+merges in the cycle after. Otherwise the field sequence waits a cycle or
+two more. Each block hand-off therefore costs one cycle of fields.
 
 11.3 Unshared stream
 --------------------
@@ -658,28 +665,33 @@ The unshared stream (section 12) sends treelets of 32 binary nodes with
 32 leaves of four triangles that share no vertex and one link, 161 beats
 each, with 32-bit deltas. Such a leaf needs 11 slots, so it is cut 2 + 2 from
 slot 0 into two pieces of 6 slots and 8 fields, and the next leaf, finding
-two free slots or fewer, moves to the next block. The table follows one
-leaf L whose 16 fields merge in cycles 1 to 16, and the next leaf L + 1, with
-the store as the only limit.
+two free slots or fewer, moves to the next block. Each leaf thus closes
+two blocks, and each hand-off costs one cycle of fields (section 11.2). The
+table follows one leaf L whose 16 fields merge in cycles 1 to 8 and 10 to
+17, and the next leaf L + 1, with the store as the only limit.
 
 ============ ==================================================================
 Cycles       Work
 ============ ==================================================================
 -1 to 4      Vertex stage reads L's 6 prefix vertices (header and 5 deltas)
 0 to 5       L + 1's triangles 0 and 1 are compared into the freed entries
-7 to 12      Vertex stage reads L's 6 remainder vertices
-8 to 13      L + 1's triangles 2 and 3 are compared into the freed entries
-14           L + 1's summary is registered
-15           L + 1 is placed, and its header vertex is read while L's last
-             triangle field is formed
-17           L + 1's header merges
+8            L's prefix has closed its block, the egress takes the first
+             beat, and the vertex stage reads the remainder's header vertex
+8 to 13      Vertex stage reads L's 6 remainder vertices
+9 to 14      L + 1's triangles 2 and 3 are compared into the freed entries
+15           L + 1's summary is registered
+16           L + 1 is placed, and its header vertex is read
+17           L + 1's header is formed and closes the line while L's last
+             triangle field merges
+18           The egress takes the line's first beat
+19           L + 1's header merges
 ============ ==================================================================
 
-A leaf therefore takes 16 cycles, and the store's 12 entries carry the next
-leaf exactly. At most 6 records are in use, L's two remainder records and
-L + 1's four.
+A leaf therefore takes 18 cycles, and the store's 12 entries carry the next
+leaf with a cycle to spare. At most 6 records are in use, L's two remainder
+records and L + 1's four.
 
-A treelet takes 32 x 16 + 1 = 513 cycles of fields. While the next treelet
+A treelet takes 32 x 18 + 1 = 577 cycles of fields. While the next treelet
 streams into the other slot, its 128 triangle beats take 192 cycles, and
 the 64 free cycles among them serve up to 64 reads, where 192 cycles of
 fields need 48. Each read is requested when the triangle before it enters
@@ -687,7 +699,7 @@ the feed, so a read that waits for a free cycle delays the reads after it,
 and the slack is shared along the leaf. With the free cycle at a fixed
 phase, one in three, a request waits at most two cycles, and after a wait
 the next request falls on or just before a free cycle. Worked through at
-every phase of the burst, a leaf still takes 16 cycles, and gaps in the
+every phase of the burst, a leaf still takes 18 cycles, and gaps in the
 input only add free cycles. A sliding rest, which a gap in the input
 shifts, could instead make two reads of one leaf each wait two cycles and
 cost two cycles.
@@ -700,9 +712,9 @@ opens (36 cycles), its first child two (12 cycles), and the first leaf its
 reads and 12 compares, about 65 cycles in all, partly hidden behind the
 current treelet's last fields. Block hand-offs that meet a node record or
 the other lane's grant cost a cycle or two more. The bench run
-``unshared_rate`` over its 44 treelets measures 0.2967 beats per cycle per
-lane, about 543 cycles per treelet, and 0.3012 over 110 treelets. Steady
-leaves take 16 cycles each, and the treelet start-ups take the rest. The
+``unshared_rate`` over 108 treelets measures 0.2775 beats per cycle per
+lane, about 580 cycles per treelet. Steady leaves take 18 cycles each, and
+the treelet start-ups take the rest, partly hidden. The
 rests cap the input bus at 161 / 225 = 0.72 beats per cycle on this stream,
 0.36 per lane.
 
@@ -737,8 +749,11 @@ its triangle is granted, counted as cycle 1, to the cycle in which its last
 field merges into the line. Without contention (read grant and
 ``pos_ready`` high, and a line that takes every field, and no other entry
 in the unit) it is 11 cycles, as the table shows for three distinct
-vertices. The same holds for a leaf moved to the next block, whose header
-closes the line in cycle 7.
+vertices. A leaf moved to the next block takes 12 cycles. Its header closes
+the line in cycle 7, the egress takes the line's first beat in cycle 8, and
+the header merges in cycle 9 (section 11.2), so its last field merges in
+cycle 12. The leaf unit's bench measures 12 cycles at most over 1,280 lone
+leaves, with 11 for every leaf that is not moved.
 
 ======= =======================================================================
 Cycle   Work
@@ -759,7 +774,9 @@ Cycle   Work
 
 The limit is 12 cycles. A check in ``leaf_comp`` follows each lone
 one-triangle leaf from its read and fails when its triangle field has not
-merged by cycle 12, unless contention met the leaf.
+merged by cycle 12, unless contention met the leaf. A field that waits for
+the line counts as contention, so the check does not follow a leaf moved to
+the next block. The leaf unit's bench measures those.
 
 ``collapse`` hands leaf entries to ``leaf_comp`` through a queue of 16
 entries, sized from this latency so that collapse can hand out the entries
@@ -770,7 +787,10 @@ one-triangle leaves the leaf unit reads one every three cycles and merges
 the last field of one every four cycles, so leaf k (from 0) is read in
 cycle 1 + 3k, placed in cycle 6 + 3k or later, and done in cycle 11 + 4k.
 The eighth is placed in cycle 31 and done in cycle 39, and its entry left
-the queue for the leaf unit's own three-entry queue in cycle 20. A node's
+the queue for the leaf unit's own three-entry queue in cycle 20. Eight such
+leaves of at most three slots fill at most three blocks, and each block
+hand-off delays the leaves after it by one cycle, so the eighth entry leaves
+the queue by cycle 23. A node's
 eight entries have therefore all left the queue within 36 cycles, before
 collapse can select a further node of eight, and the queue holds at most
 the entries of two nodes, 16. In such runs it holds 8 or 9. With larger
@@ -808,11 +828,12 @@ The outline is an L, a bounding box of 336.744 x 240.300 um whose northeast
 corner of 163.350 x 99.090 um belongs to the texture tag array. The L covers
 64,733 um2. Synthesis gave 17,453 um2 of cells with scan flops and the 12
 SRAMs 18,833 um2, which is 56.1% of the L. The leaf unit of section 11.2
-adds about 9,300 synthesized cells (96,117 to 105,431) and 1,220 um2 of cell
-area, most of it in the start bases and their three subtractions, the
-one-triangle differences, the walk of remainder pieces and the vertex
-register. After placement the cells take 18,775 um2, 58.1% of the L. The outline is frozen in
-``flow/outline.tcl`` and does not grow afterwards.
+adds about 12,000 synthesized cells (96,117 to 108,085) and 1,457 um2 of
+synthesized cell area (15,327 to 16,784 um2 before scan), most of it in the
+start bases and their three subtractions, the one-triangle differences, the
+walk of remainder pieces and the vertex register. After placement in run R6
+the cells take 19,585 um2, 59.3% of the L with the SRAMs. The outline is
+frozen in ``flow/outline.tcl`` and does not grow afterwards.
 
 The notch is a placement blockage and an obstruction on every routing and
 cut layer. The obstructions start 108 nm inside both notch edges, so that
