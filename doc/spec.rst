@@ -71,7 +71,10 @@ LANES   SRAMs    Cells        Registers
 
 ``LANES`` is therefore 2. Lane 0 sits in the northwest tile and lane 1 in the
 far arm past the notch. The two lanes sustain half a beat per cycle, and
-each lane still takes one beat every four cycles.
+each lane still takes one beat every four cycles. The rests between
+triangle beats (section 4) cap the input at about 0.72 beats per cycle, so
+the rate goal holds at ``LANES`` = 2 only. At 3 lanes the unshared stream
+would give 0.239 beats per cycle per lane.
 
 3. Beat formats
 ===============
@@ -174,14 +177,20 @@ chosen last. A lane holds two treelet slots. One slot is written by the
 incoming treelet while the lane encodes the other. A slot is free from the
 moment its treelet's last record has left the lane.
 
-A lane accepts a whole treelet at one beat per cycle, so the distribution bus
-needs no back-pressure. ``in_dist`` holds ``bu_ready`` low only when no
-enabled lane has a free slot for the next header.
+A lane takes the header and node beats of a treelet at one beat per cycle.
+Triangle beats are never sent in every third cycle, counted by a phase that
+runs freely from the core reset, so that a lane's triangle buffer, whose
+single port the triangle writes take, serves a read of the leaf unit in
+that cycle while the lane encodes its other slot (section 11.3). A gap in
+the input only adds free cycles. The distribution bus needs no
+back-pressure. ``in_dist`` holds ``bu_ready`` low when no enabled lane has a
+free slot for the next header, and while its skid is full because a
+triangle beat waits for its cycle.
 
 Each lane must take at least one input beat every four cycles on the
-reference workload (section 12), so ``LANES`` lanes sustain ``LANES`` / 4
-beats per cycle.
-The lane-rate arithmetic is given in section 11.
+reference workload and on the unshared stream (section 12). At ``LANES`` =
+2 the two lanes then sustain half a beat per cycle, within the cap that the
+rests set (section 2). The lane-rate arithmetic is given in section 11.
 
 5. Collapse
 ===========
@@ -532,44 +541,261 @@ ends, and a treelet may start in the first cycle after the core reset ends.
 11. Lane rate
 =============
 
+11.1 Work per beat
+------------------
+
 A treelet of B binary nodes with leaves of 1 to 4 triangles brings between
 2B + 2 and 5B + 5 beats. ``collapse`` opens at most B nodes at six cycles
-each, at most three cycles per beat. A leaf of T triangles and V distinct
-vertices needs 1 + (V - 1) + T fields, at most 4T for V = 3T, while it brings
-T + 1 beats with its node beat. The worst split, a 12-vertex leaf cut 2 + 2,
-needs 16 fields for five beats, 3.2 cycles per beat.
+each, at most three cycles per beat. A leaf piece of T triangles and V
+distinct vertices needs 1 + (V - 1) + T fields, at most 4T for V = 3T, while
+a leaf brings T + 1 beats with its node beat. The worst split, a 12-vertex
+leaf cut 2 + 2, needs 16 fields for five beats, 3.2 cycles per beat. The
+leaf unit forms one field per cycle, so a lane meets its rate when the leaf
+unit loses no cycle between fields and the triangle buffer's port does not
+stop it.
 
-The leaf unit forms one field per cycle, but its vertex scan compares one
-vertex per cycle against the held vertex list, and a split leaf's remainder
-is read again from ``tri_buf`` and scanned afresh. The box quantizer takes
-about 29 cycles for a node of eight children. The lane meets its rate on
-the reference workload.
+11.2 Leaf unit pipeline
+-----------------------
 
-A stream in which every leaf is an unshared 4-triangle leaf that splits
-(section 12) misses the rate. The ``unshared_rate`` run measures 0.163
-beats per cycle per lane, about 6.1 cycles per beat, against the 0.245 that
-each lane must take. The time goes to four causes. The whole leaf is
-scanned at one vertex per cycle before its first piece is placed, a split
-cancels the read of the next entry, the remainder is read again and
-scanned afresh, and the next treelet's 128 triangle writes hold the
-triangle buffer's single port. A leaf unit that scans each leaf once and
-takes triangle beats at most two in three cycles would need 16 cycles a
-leaf, about 0.30 beats per cycle per lane. It was reviewed (design review,
-section 3), and its first RTL is not yet correct, so the goal on this
-stream is open.
+``leaf_comp`` reads every triangle of a leaf entry once and scans it once.
+Its stages are listed below. A vertex takes one cycle in each of the feed
+and compare stages, and a field one cycle in each of the vertex, field and
+merge stages.
+
+=========== ================================================================
+Stage       Work in the cycle
+=========== ================================================================
+Read        A triangle read is granted at the ``tri_buf`` port. Its data is
+            in the read register three cycles later.
+Feed        One vertex of the triangle in the feed moves to the compare
+            stage. Vertex 0 of triangles 0 to 2 becomes its start's base.
+Compare     The vertex is compared with the entry's vertices in the store
+            and written to the store. Its width flags are formed against
+            the entry's base vertex and against vertex 0 of each earlier
+            triangle from triangle 1 on, and are gathered into the entry's
+            flags. The third vertex writes the triangle's record of three
+            list indices and its primitive ID.
+Summary     One cycle after the entry's last compare, its widths and
+            vertex counts are registered with the slot counts of its first
+            piece.
+Placement   The head piece is placed as in section 8.3 and its position is
+            reported. One placed piece can wait for the field sequence.
+Vertex      The vertex of the next header or delta field is read from the
+            store into the vertex register.
+Field       The field is formed. A delta is the vertex minus the piece's
+            base vertex, packed at the piece's widths. A triangle field
+            takes the oldest record, with its indices mapped for a piece
+            that starts after triangle 0.
+Merge       ``leaf_pack`` adds the field's length to the running offset and
+            merges the field into the 1,024-bit line.
+=========== ================================================================
+
+The store holds 12 vertices as their FP32 bits. An entry's vertices lie in
+it in list order from the entry's first place, and each keeps the last
+triangle of the entry in which it appears. An entry is freed when the
+vertex stage reads it for the last piece that uses it, the piece whose
+triangles include that last appearance. Entries leave the store oldest
+first, and one that is read for its last use while it is the oldest leaves
+in that cycle. A freed entry can be written in the next cycle. The 8
+triangle records form a queue: a triangle's third compare writes its
+record, and its triangle field, the only one of its kind, frees it. The
+compare stage waits while the store has no free entry, and a third vertex
+also waits while no record is free. The feed and read stages wait behind
+it. The next triangle is read when no read is in flight and the read
+register is empty or hands its triangle to the feed in that cycle, so the
+read register and the feed hold at most two triangles. Reads go on into the
+next entries without waiting for a placement, and no read is cancelled.
+
+A split does not scan the remainder again (section 8.3 states its result).
+While it scans an entry, the unit also keeps for each start triangle k from
+1 to 3 the widths and vertex counts of the entry made of triangles k
+onwards, whose base is vertex 0 of triangle k. Each vertex, at each
+appearance in triangle i, is differenced against vertex 0 of triangles 1
+to i, and start k counts every vertex that appears in triangle k or later
+exactly once, whether or not it also appears earlier. A vertex is new to
+start k when it is new to the entry or its store entry last appeared before
+triangle k. Start 3 has no base register: its flags come from the
+differences of triangle 3's vertices 1 and 2 to its vertex 0, formed from
+the read register as the triangle enters the feed and registered for one
+cycle. After a split at k,
+the slot counts of start k are formed in the next cycle, with the
+remainder's first record and base index, and the remainder is placed in the
+cycle after. The summary stays with its entry until the
+entry's last piece is placed. A later entry whose scan ends meanwhile keeps
+its result in the scan stage, and the entry after it does not enter the
+feed until that result is taken. A piece that starts at triangle k > 0
+takes its deltas in the order in which its vertices first appear from
+triangle k on, and maps its triangle indices to that order. Its header is
+read only once no earlier piece with mapped indices has triangle fields
+left, so the map is free.
+
+The header vertex of a placed piece is read as soon as the vertex register
+is free and the piece before it has no delta left to read, at the latest in
+the cycle in which the last field of the piece before is formed, so pieces
+follow each other without a gap. With the field sequence idle, it is read
+in the placement cycle.
+
+An entry of one triangle compares its three vertices with each other, and
+forms the width flags of the differences of vertices 1 and 2 to vertex 0,
+in the cycle in which its triangle enters the feed. Its summary is then
+registered in the next cycle, while its vertices still pass the compare
+stage to the store. This holds when the store has room for four more
+vertices and two more records, and otherwise the entry waits for its last
+compare. Its second delta vertex can be read while it is still in the
+compare stage, when vertex 1 repeats vertex 0, and the store then passes
+it on from that stage.
+
+``leaf_pack`` hands a closed line to ``lane_egress`` by halves. Fields of
+the next block may merge into the lower 512 bits from the cycle after the
+egress takes the first beat, and into the upper bits from the cycle after
+it takes the second. A field that starts at bit 384 or above waits for the
+upper half, since only such a field can reach past bit 512. The hold thus
+depends on registers alone, and the egress's ready, which comes from
+``out_arb`` late in the cycle, does not reach the field sequence. A piece
+moved to the next block closes the line in the cycle in which its header
+is formed. The egress takes the first beat in the next cycle when it is not
+sending a node record and ``out_arb`` grants the lane, and the header
+merges in the cycle after. Otherwise the field sequence waits a cycle or
+two more. Each block hand-off therefore costs one cycle of fields.
+
+11.3 Unshared stream
+--------------------
+
+The unshared stream (section 12) sends treelets of 32 binary nodes with
+32 leaves of four triangles that share no vertex and one link, 161 beats
+each, with 32-bit deltas. Such a leaf needs 11 slots, so it is cut 2 + 2 from
+slot 0 into two pieces of 6 slots and 8 fields, and the next leaf, finding
+two free slots or fewer, moves to the next block. Each leaf thus closes
+two blocks, and each hand-off costs one cycle of fields (section 11.2). The
+table follows one leaf L whose 16 fields merge in cycles 1 to 8 and 10 to
+17, and the next leaf L + 1, with the store as the only limit.
+
+============ ==================================================================
+Cycles       Work
+============ ==================================================================
+-1 to 4      Vertex stage reads L's 6 prefix vertices (header and 5 deltas)
+0 to 5       L + 1's triangles 0 and 1 are compared into the freed entries
+8            L's prefix has closed its block, the egress takes the first
+             beat, and the vertex stage reads the remainder's header vertex
+8 to 13      Vertex stage reads L's 6 remainder vertices
+9 to 14      L + 1's triangles 2 and 3 are compared into the freed entries
+15           L + 1's summary is registered
+16           L + 1 is placed, and its header vertex is read
+17           L + 1's header is formed and closes the line while L's last
+             triangle field merges
+18           The egress takes the line's first beat
+19           L + 1's header merges
+============ ==================================================================
+
+A leaf therefore takes 18 cycles, and the store's 12 entries carry the next
+leaf with a cycle to spare. At most 6 records are in use, L's two remainder
+records and L + 1's four.
+
+A treelet takes 32 x 18 + 1 = 577 cycles of fields. While the next treelet
+streams into the other slot, its 128 triangle beats take 192 cycles, and
+the 64 free cycles among them serve up to 64 reads, where 192 cycles of
+fields need 48. Each read is requested when the triangle before it enters
+the feed, so a read that waits for a free cycle delays the reads after it,
+and the slack is shared along the leaf. With the free cycle at a fixed
+phase, one in three, a request waits at most two cycles, and after a wait
+the next request falls on or just before a free cycle. Worked through at
+every phase of the burst, a leaf still takes 18 cycles, and gaps in the
+input only add free cycles. A sliding rest, which a gap in the input
+shifts, could instead make two reads of one leaf each wait two cycles and
+cost two cycles.
+
+A treelet also has a start-up, in which no leaf field of the lane is
+formed. A node record waits in ``lane_egress`` until its leaves are placed,
+so collapse reaches the next treelet's root only near the end of the
+current treelet's leaves. The root of a balanced treelet then takes six
+opens (36 cycles), its first child two (12 cycles), and the first leaf its
+reads and 12 compares, about 65 cycles in all, partly hidden behind the
+current treelet's last fields. Block hand-offs that meet a node record or
+the other lane's grant cost a cycle or two more. The bench run
+``unshared_rate`` over 108 treelets measures 0.2775 beats per cycle per
+lane, about 580 cycles per treelet. Steady leaves take 18 cycles each, and
+the treelet start-ups take the rest, partly hidden. The
+rests cap the input bus at 161 / 225 = 0.72 beats per cycle on this stream,
+0.36 per lane.
+
+Without the rests the write burst would stop the leaf unit for 128 cycles
+less the 16 fields that the store carries, plus about 17 cycles to read and
+scan the first leaf afterwards, about 642 cycles or 0.25 beats per cycle
+with no margin.
+
+11.4 Reference workload
+-----------------------
+
+On the reference mix (section 12) a treelet has on average 20 binary nodes,
+18.4 leaves of 2.5 triangles and 2.6 links, about 67 beats. A strip leaf of
+T triangles has T + 2 vertices and 2T + 2 fields, and a split adds a header
+and repeats the two vertices shared across the cut, two more fields. With
+about half the leaves split, the leaf unit forms about 150 fields per
+treelet, and its scan of 46 triangles takes about 138 cycles in the shadow
+of the fields. ``collapse`` opens B - N nodes, where N is the number of
+8-wide nodes, at most 17 for B = 20, in at most 120 cycles, and the bus
+takes about 90 cycles for the treelet. The leaf unit is the busiest unit,
+and with the start-up of section 11.3 (up to 36 cycles for the first node's
+selection and 10 to 17 for the first leaf) a treelet takes about 200 cycles,
+about 0.33 beats per cycle per lane. The rests cap the input at 67 / 90 =
+0.74 beats per cycle, 0.37 per lane. The bench run ``workload`` measures
+0.5887 input beats per cycle, 0.294 per lane.
+
+11.5 One-triangle leaf latency
+------------------------------
 
 The latency of a one-triangle leaf runs from the cycle in which the read of
 its triangle is granted, counted as cycle 1, to the cycle in which its last
-field merges into the block register of ``leaf_pack``. Without contention
-(read grant, ``pos_ready`` and ``blk_ready`` high, no other entry in the
-unit) it must be at most 12 cycles. The leaf unit's own bench measures 10,
-11 and 12 cycles for leaves of one, two and three distinct vertices, over
-1,280 leaves at every slot of a block, and fails above 12. A lone leaf
-needs no more of the leaf queue than its own entry, so the queue's 16
-entries, the leaf and link children of two 8-wide nodes, follow from the
-collapse unit handing out up to eight entries per node while the leaf unit
-works through the previous node's entries. A full queue holds the collapse
-unit through ``leaf_ready`` and loses no entry.
+field merges into the line. Without contention (read grant and
+``pos_ready`` high, and a line that takes every field, and no other entry
+in the unit) it is 11 cycles, as the table shows for three distinct
+vertices. A leaf moved to the next block takes 12 cycles. Its header closes
+the line in cycle 7, the egress takes the line's first beat in cycle 8, and
+the header merges in cycle 9 (section 11.2), so its last field merges in
+cycle 12. The leaf unit's bench measures 12 cycles at most over 1,280 lone
+leaves, with 11 for every leaf that is not moved.
+
+======= =======================================================================
+Cycle   Work
+======= =======================================================================
+1       Read granted
+4       Triangle in the read register and the feed. The three vertices are
+        compared with each other, the differences of vertices 1 and 2 to
+        vertex 0 give the width flags, and vertex 0 enters the compare
+        stage.
+5       Summary registered. Vertex 0 written to the store.
+6       Placement and position. Header vertex read. Vertex 1 written.
+7       Header formed. Vertex 1 read. Vertex 2 and the record written.
+8       Header merges. Delta 1 formed. Vertex 2 read.
+9       Delta 1 merges. Delta 2 formed.
+10      Delta 2 merges. Triangle field formed.
+11      Triangle field merges.
+======= =======================================================================
+
+The limit is 12 cycles. A check in ``leaf_comp`` follows each lone
+one-triangle leaf from its read and fails when its triangle field has not
+merged by cycle 12, unless contention met the leaf. A field that waits for
+the line counts as contention, so the check does not follow a leaf moved to
+the next block. The leaf unit's bench measures those.
+
+``collapse`` hands leaf entries to ``leaf_comp`` through a queue of 16
+entries, sized from this latency so that collapse can hand out the entries
+of a whole 8-wide node while the leaf unit still works on the node before.
+A node hands out at most eight entries, and a node of eight leaf children
+takes collapse six opens of six cycles, 36 cycles, to select. In a run of
+one-triangle leaves the leaf unit reads one every three cycles and merges
+the last field of one every four cycles, so leaf k (from 0) is read in
+cycle 1 + 3k, placed in cycle 6 + 3k or later, and done in cycle 11 + 4k.
+The eighth is placed in cycle 31 and done in cycle 39, and its entry left
+the queue for the leaf unit's own three-entry queue in cycle 20. Eight such
+leaves of at most three slots fill at most three blocks, and each block
+hand-off delays the leaves after it by one cycle, so the eighth entry leaves
+the queue by cycle 23. A node's
+eight entries have therefore all left the queue within 36 cycles, before
+collapse can select a further node of eight, and the queue holds at most
+the entries of two nodes, 16. In such runs it holds 8 or 9. With larger
+leaves it can fill, and collapse then waits behind the slower leaf unit,
+which costs no rate.
 
 12. Reference workload
 ======================
@@ -590,10 +816,10 @@ lane must take at least 0.245 beats per cycle.
 
 The unshared stream is measured the same way. Each treelet has 32 binary
 nodes and 33 external children, one of them a link and the others leaves
-of four triangles that share no vertex, with deltas that need 32 bits, so
-that every leaf splits. The ``unshared_rate`` run sends 108 such treelets
-and prints ``FIGURE unshared_lane_beats_per_cycle``, which must also be at
-least 0.245.
+of four triangles that share no vertex, with deltas that need 32 bits.
+The bench's ``unshared_rate`` run prints
+``FIGURE unshared_lane_beats_per_cycle``, which must also be at least
+0.245.
 
 13. Floorplan
 =============
@@ -601,8 +827,13 @@ least 0.245.
 The outline is an L, a bounding box of 336.744 x 240.300 um whose northeast
 corner of 163.350 x 99.090 um belongs to the texture tag array. The L covers
 64,733 um2. Synthesis gave 17,453 um2 of cells with scan flops and the 12
-SRAMs 18,833 um2, which is 56.1% of the L. The outline is frozen in
-``flow/outline.tcl`` and does not grow afterwards.
+SRAMs 18,833 um2, which is 56.1% of the L. The leaf unit of section 11.2
+adds about 12,000 synthesized cells (96,117 to 108,085) and 1,457 um2 of
+synthesized cell area (15,327 to 16,784 um2 before scan), most of it in the
+start bases and their three subtractions, the one-triangle differences, the
+walk of remainder pieces and the vertex register. After placement in run R6
+the cells take 19,585 um2, 59.3% of the L with the SRAMs. The outline is
+frozen in ``flow/outline.tcl`` and does not grow afterwards.
 
 The notch is a placement blockage and an obstruction on every routing and
 cut layer. The obstructions start 108 nm inside both notch edges, so that

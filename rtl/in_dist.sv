@@ -264,6 +264,16 @@ module in_dist
   assign beat_in_order = (cur_code == expected_code) & (cur_last == expect_last);
   assign lane_ready    = pick_found_q & ~header_sent_q;
 
+  // Triangle beat rests
+  // A lane's triangle writes take the only port of its triangle buffer, so
+  // every third cycle carries no triangle beat, and the lane's leaf unit
+  // reads its other slot then. The phase is fixed, so a gap in the input
+  // only adds free cycles and never moves the rest.
+  logic [1:0] phase;
+  logic       triangle_rest;
+
+  assign triangle_rest = phase == 2'd2;
+
   logic                 send;
   logic                 send_last;
   logic                 send_good;
@@ -288,7 +298,10 @@ module in_dist
     stray_beat   = 1'b0;
     treelet_done = 1'b0;
     if (cur_valid) begin
-      if (in_treelet) begin
+      if (in_treelet && beat_in_order && !expect_node && triangle_rest) begin
+        send = 1'b0;
+      end
+      else if (in_treelet) begin
         send = 1'b1;
         if (beat_in_order) begin
           // Next beat of the treelet
@@ -336,6 +349,15 @@ module in_dist
     end
     if (treelet_done | order_error) begin
       in_treelet_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 2'd0;
+    end
+    else begin
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
     end
   end
 
@@ -408,13 +430,15 @@ module in_dist
   // The beat in the boundary register and the one that may be taken at this
   // edge both need an entry. bu_ready stays high with one entry in use only
   // when the next head surely leaves in the next cycle: every beat but a
-  // header does, and so does a header outside a treelet that is dropped or
-  // finds a lane ready.
+  // header or a triangle beat that meets a rest does, and so does a header
+  // outside a treelet that is dropped or finds a lane ready.
   logic [1:0] fill;
+  logic       next_rest;
   logic       next_leaves;
 
   assign fill        = 2'(skid_valid_next[0]) + 2'(skid_valid_next[1]) + 2'(ready_q);
-  assign next_leaves = (next_code != BEAT_HEADER)
+  assign next_rest   = phase == 2'd1;
+  assign next_leaves = ((next_code != BEAT_HEADER) & ~((next_code == BEAT_TRIANGLE) & next_rest))
                      | (~in_treelet_next & (~next_header_ok | next_last | (pick_found & ~send_header)));
 
   always_ff @(posedge clk) begin
