@@ -16,7 +16,7 @@ CONFIG      := signoff/bvh_encoder.toml
 SIGNOFF_DIR := build/signoff
 SIGNOFF_J   ?= 4
 
-.PHONY: all ci sim equiv signoff signoff-function signoff-early signoff-slack stage-slack own-checks
+.PHONY: all ci sim equiv signoff signoff-function signoff-early signoff-slack stage-slack own-checks run-figures
 
 all: place
 
@@ -55,6 +55,24 @@ signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || status=1; \
 	    $(MAKE) -k own-checks || status=1; \
 	    $(MAKE) signoff-b0 || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Run record figures
+# ----------------------------------------------------------------------------
+# Paths, SRAM clock slew, hold buffers and utilization of a routed database
+# on the parasitics of its sign-off run, one corner a session
+FIGURES_DB   ?= $(FINAL_DIR)/final.odb
+FIGURES_SPEF ?= $(SIGNOFF_DIR)/bvh_encoder/parasitics
+FIGURES_DIR  ?= $(BUILD_DIR)/figures
+
+run-figures: $(FIGURES_DB)
+	@mkdir -p $(FIGURES_DIR)
+	for corner in SS TT FF; do \
+	    env FIGURES_CORNER=$$corner STAGE_DIR=$(FIGURES_DIR) INPUT_DB=$(FIGURES_DB) SDC_FILE=$(SDC_FUNC) \
+	        SPEF_FILE=$(FIGURES_SPEF)/$$corner.spef $(PNR) flow/run_figures.tcl > $(FIGURES_DIR)/$$corner.log 2>&1 \
+	        && test -s $(FIGURES_DIR)/figures_$$corner.rpt || { tail -20 $(FIGURES_DIR)/$$corner.log; exit 1; }; \
+	done
+	@cat $(FIGURES_DIR)/figures_SS.rpt $(FIGURES_DIR)/figures_TT.rpt $(FIGURES_DIR)/figures_FF.rpt
 
 # ----------------------------------------------------------------------------
 # Worst slack of each unit after placement

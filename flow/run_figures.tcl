@@ -1,0 +1,149 @@
+# ============================================================================
+# run_figures.tcl
+# Run record figures on sign-off's parasitics, one corner
+# ============================================================================
+
+# The flow's timer reads the routed database with the parasitics that the
+# sign-off run extracted, one corner a session. SS gives the ten worst setup
+# paths, FF the worst hold path, and SS and TT the SRAM clock-pin slew. The
+# SS session also counts the hold buffers and the utilization of the L.
+set figures_corner $::env(FIGURES_CORNER)
+set corners [list [dict get {SS slow TT typical FF fast} $figures_corner]]
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
+set_cmd_units -time ps -capacitance fF
+
+set report [open $stage_dir/figures_$figures_corner.rpt w]
+puts $report "Figures at $figures_corner, database $::env(INPUT_DB), parasitics $::env(SPEF_FILE)"
+
+# Delay of one path split into cells, wires and hold buffers
+proc path_parts {path_end} {
+    set cells 0.0
+    set wires 0.0
+    set holds 0.0
+    set stages 0
+    set previous {}
+    foreach point [get_property $path_end points] {
+        set name [get_full_name [get_property $point pin]]
+        set arrival [get_property $point arrival]
+        set slash [string last / $name]
+        set inst [expr {$slash < 0 ? "" : [string range $name 0 [expr {$slash - 1}]]}]
+        if {$previous ne ""} {
+            lassign $previous previous_inst previous_arrival
+            set delay [expr {$arrival - $previous_arrival}]
+            if {$inst ne "" && $inst eq $previous_inst} {
+                set cells [expr {$cells + $delay}]
+                incr stages
+                if {[regexp {^hold\d+$} $inst]} { set holds [expr {$holds + $delay}] }
+            } else {
+                set wires [expr {$wires + $delay}]
+            }
+        }
+        set previous [list $inst $arrival]
+    }
+    list $stages $cells $wires $holds
+}
+
+proc path_line {path_end} {
+    lassign [path_parts $path_end] stages cells wires holds
+    format "%8.1f  %-58s %-58s %3d stages, cells %6.1f, wires %5.1f, hold buffers %5.1f" \
+        [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]] $stages $cells $wires $holds
+}
+
+# Ten worst setup paths
+if {$figures_corner eq "SS"} {
+    puts $report "\nTen worst setup paths of core_clk (slack ps, start, end, make-up)"
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+                          -sort_by_slack -path_group core_clk] {
+        puts $report [path_line $path_end]
+    }
+}
+
+# Worst hold path
+if {$figures_corner eq "FF"} {
+    puts $report "\nWorst hold path (slack ps, start, end, make-up)"
+    puts $report [path_line [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]]
+}
+
+# SRAM clock-pin slew
+if {$figures_corner in {SS TT}} {
+    set worst 0.0
+    set worst_pin ""
+    foreach inst [get_cells *] {
+        if {![string match fakeram* [get_property $inst ref_name]]} continue
+        set pin [get_pins -of_objects $inst -filter "name == clk"]
+        foreach slew [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    puts $report [format "\nSRAM clock-pin slew at %s: %.1f ps, worst at %s" $figures_corner $worst $worst_pin]
+}
+
+# Hold buffers on scan links and on functional paths
+# A hold buffer is on a scan link when the walk back from a flop's scan
+# input through buffers and inverters passes it.
+proc buffer_like {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+if {$figures_corner eq "SS"} {
+    set hold_buffers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^hold\d+$} [$inst getName]]} { dict set hold_buffers [$inst getName] 1 }
+    }
+    set on_scan {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm SI]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} break
+            set name [[$driver getInst] getName]
+            if {[dict exists $hold_buffers $name]} { dict set on_scan $name 1 }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    set total [dict size $hold_buffers]
+    set scan [dict size $on_scan]
+    puts $report "\nHold buffers: $total, $scan on scan links, [expr {$total - $scan}] on functional paths"
+
+    # Utilization of the L
+    set areas [dict create logic 0.0 macro 0.0 tap 0.0 decap 0.0 filler 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            set kind macro
+        } elseif {[string match TAPCELL* $name]} {
+            set kind tap
+        } elseif {[string match DECAP* $name]} {
+            set kind decap
+        } elseif {[string match FILLER* $name]} {
+            set kind filler
+        } else {
+            set kind logic
+        }
+        dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+    }
+    # The L is the outline less the notch northeast of its inner corner
+    source $flow_dir/outline.tcl
+    set outline_area [expr {$outline_width * $outline_height - ($outline_width - $notch_x) * ($outline_height - $notch_y)}]
+    set core_area [expr {[dict get $areas logic] + [dict get $areas macro]}]
+    puts $report [format "Cell area %.1f um2, SRAMs %.1f um2, taps %.1f um2, decap %.1f um2, fill %.1f um2" \
+        [dict get $areas logic] [dict get $areas macro] [dict get $areas tap] [dict get $areas decap] \
+        [dict get $areas filler]]
+    puts $report [format "Utilization of the L, cells and SRAMs over %.0f um2: %.1f%%" \
+        $outline_area [expr {100.0 * $core_area / $outline_area}]]
+}
+
+close $report
