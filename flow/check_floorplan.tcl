@@ -85,9 +85,14 @@ foreach inst [$block getInsts] {
 set start [expr {($logic_area + $macro_area) / $l_area}]
 set full [expr {($logic_area + $physical_area + $macro_area) / $l_area}]
 set faults {}
-if {$stage eq "floorplan" && abs($start - $utilization) > $utilization_tolerance} {
-    lappend faults [format "starting utilization %.1f%% against %.1f%% +- %.1f%%" \
+# The outline was sized at RTL freeze for the starting utilization and is
+# frozen, so later RTL may only raise it, up to the ceiling
+if {$stage eq "floorplan" && $start < $utilization - $utilization_tolerance} {
+    lappend faults [format "starting utilization %.1f%% under %.1f%% - %.1f%%, an outline larger than its sizing" \
         [expr {100 * $start}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+}
+if {$stage eq "floorplan" && $start > $utilization_ceiling} {
+    lappend faults [format "starting utilization %.1f%% over the ceiling of %.1f%%" [expr {100 * $start}] [expr {100 * $utilization_ceiling}]]
 }
 if {$stage ne "floorplan" && $full > $utilization_ceiling} {
     lappend faults [format "utilization %.1f%% over the ceiling of %.1f%%" [expr {100 * $full}] [expr {100 * $utilization_ceiling}]]

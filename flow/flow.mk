@@ -210,7 +210,7 @@ check-floorplan: $(FLOORPLAN_DIR)/floorplan.def $(PLACE_DIR)/place.def
 	$(call check_layout,$(PLACE_DIR)/place.def,place)
 
 # The check must fail a floorplan with a flipped macro, a pin on a notch edge
-# and a tenth of the cells removed, which tests/cases/floorplan_fault.tcl
+# and a fifth of the cells removed, which tests/cases/floorplan_fault.tcl
 # makes from the floorplan DEF, and name each of the three faults.
 FAULT_CHECKS := utilization pin_sides macros
 

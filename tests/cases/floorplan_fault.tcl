@@ -32,11 +32,11 @@ place_pin -pin_name reg_ack -layer M5 -location [list [expr {$notch_x + 20.0}] $
     -pin_size {0.024 0.084} -force_to_die_boundary
 puts "fault: reg_ack on the notch edge"
 
-# Every tenth standard cell removed, which leaves the outline too large
+# Every fifth standard cell removed, which leaves the outline too large
 set removed 0
 set index 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [incr index] % 10} continue
+    if {[[$inst getMaster] isBlock] || [incr index] % 5} continue
     odb::dbInst_destroy $inst
     incr removed
 }
