@@ -8,8 +8,9 @@
 Edits leaf_pack.sv and leaf_comp.sv in RTL_COPY_DIR, a copy of the RTL. Every
 field input of leaf_pack is renamed with the suffix _early and registered
 once inside leaf_pack under its own name, and leaf_comp connects the renamed
-ports. The fields then reach the block register one cycle later, and nothing
-else changes while the block port is ready.
+ports. The stage loads with leaf_pack's field_ready, as the field register
+ahead of it does, so a field that waits for the line waits in it. The fields
+then reach the block register one cycle later, and nothing else changes.
 """
 
 import os
@@ -45,8 +46,10 @@ def delay_ports(pack_path):
         stage.append(f"  logic {width + ' ' if width else ''}{name};")
     stage.append("")
     stage.append("  always_ff @(posedge clk) begin")
+    stage.append("    if (rst || field_ready) begin")
     for name, _ in ports:
-        stage.append(f"    {name} <= rst ? '0 : {name}_early;")
+        stage.append(f"      {name} <= rst ? '0 : {name}_early;")
+    stage.append("    end")
     stage.append("  end")
     lines[end + 1:end + 1] = stage
     open(pack_path, "w").write("\n".join(lines))
