@@ -10,10 +10,12 @@
 set figures_corner $::env(FIGURES_CORNER)
 set corners [list [dict get {SS slow TT typical FF fast} $figures_corner]]
 source [file join [file dirname [info script]] setup.tcl]
+# The constraints reference the ports to the mean clock arrival, so they
+# are read again once the parasitics are in
+read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
 set_cmd_units -time ps -capacitance fF
 
 set report [open $stage_dir/figures_$figures_corner.rpt w]
