@@ -9,6 +9,7 @@ include tools/sim.mk
 include tools/gate.mk
 include flow/checks.mk
 include tests/leaf_latency/leaf_latency.mk
+include tests/gate_idle/gate_idle.mk
 include eco/eco.mk
 include flow/views.mk
 
@@ -45,8 +46,8 @@ signoff-slack: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 # make, then the same for the B0 ECO, and fails if any fails.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
-              check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault four-state-fault \
-              leaf-latency-fault
+              gate-idle check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault \
+              four-state-fault leaf-latency-fault gate-idle-fault
 SIGNOFF_RECORD ?=
 
 own-checks: $(OWN_CHECKS)

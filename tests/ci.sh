@@ -40,6 +40,10 @@ step four-state-fault make four-state-fault
 step leaf-latency make leaf-latency
 step leaf-latency-fault make leaf-latency-fault
 
+# Clock gates closed at rest, and the fault case
+step gate-idle make gate-idle
+step gate-idle-fault make gate-idle-fault
+
 # Full-size flow through detailed routing, fill and the GDS
 step flow make final gds
 
