@@ -75,3 +75,31 @@ lane's logic cells by number only, and a trace of its register cones finds
 only half of them, so the region needs a netlist that keeps the lane's
 hierarchy, which was not tried. Detailed routing has ended clean at that
 corner in every routed run.
+
+4. Layout of the single-scan leaf unit
+======================================
+
+The first global route of run R6, on the RTL with the single-scan leaf
+unit, left seven gcell edges over the reserve by eight tracks in all. The
+table lists them from the router's congestion report, each a horizontal
+edge of a gcell 0.57 um square. The report names the gcell at (172.71,
+140.79) twice, with two capacities, and both are counted.
+
+=========================== ========== ======= =======
+Gcell, lower left (um)      Capacity   Usage   Over
+=========================== ========== ======= =======
+(172.71, 140.79)            17         18      1
+(172.71, 140.79)            23         25      2
+(169.86, 140.79)            31         32      1
+(173.28, 141.36)            4          5       1
+(173.28, 141.93)            4          5       1
+(173.28, 142.50)            4          5       1
+(173.28, 143.07)            4          5       1
+=========================== ========== ======= =======
+
+All seven lie within 4 um of the notch's inner corner at (173.394,
+141.210), the corner of section 1, and the last four run up the notch's
+west edge above it, where the notch's obstruction leaves four tracks. The
+leaf unit adds about 6,000 synthesized cells to each lane, and the far lane's
+beat still turns that corner three times, so the cause is the one of
+section 1. No new attempt was made, and detailed routing ended clean.

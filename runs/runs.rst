@@ -33,6 +33,13 @@ E2      ECO round 1  2       3.1       0         9.6                  0       19
 E3      ECO round 1  2       8.2       0         9.6                  0       19,374 um2   b0_eco
 R5      signed off   2       5.0       0         9.6       1 edge     0       19,373 um2   release
 B1      B0 signed    2       8.2       0         9.6                  0       19,374 um2   release
+L1      routed       2       0.6       0         12.1                 0       21,183 um2   leaf_unit
+L2      routed       2       2.5       0         13.7                 0       20,728 um2   leaf_unit
+L3      routed       2       2.5       0         13.0                 0       20,932 um2   leaf_unit
+L4      routed       2       3.8       0         13.8                 0       20,918 um2   leaf_unit
+R6      signed off   2       8.1       0         11.9      7 edges    0       20,873 um2   leaf_unit
+E4      ECO round 1  2       7.5       0         13.4                 0       20,878 um2   leaf_unit
+B2      B0 signed    2       7.5       0         12.1                 0       20,878 um2   leaf_unit
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
 Runs E0 to E3 are timed at the B0 period of 666.6 ps, E0 on the routed
@@ -41,3 +48,11 @@ sign-off run of release 1.0 on R4's layout, rebuilt unchanged, and B1 the
 whole B0 sign-off run of E3's layout. Their WNS and hold are
 the sign-off command's slack check. The syntheses that set ``LANES`` are in
 the record synthesis_size.
+
+Runs L1 to L4 and R6 are the RTL with the single-scan leaf unit, each
+layout after one RTL change at the cause of the paths that the B0 round
+left. Their WNS and hold up to L4 are the route gate's, in the router's
+timer, which reads a few ps worse than the sign-off command. E4 is ECO
+round 1 on R6, in the router's timer at 666.6 ps, and B2 the whole B0
+sign-off run of E4's layout. Overflow was counted for R6 alone, and its
+seven edges carry eight tracks over the reserve.
