@@ -18,10 +18,10 @@ and M9 over it belong to the chip's power grid. Two databases are handed
 over: A0 at 1.44 GHz and B0 at 1.5 GHz, which is A0 after timing ECO rounds
 (section 8).
 
-Figures in these notes come from the A0 database of run R4. The clock
-latencies and pin positions were read from it by ``make views``, which
-writes every view in section 9, and the other figures are those of the
-sign-off run on R4.
+Figures in these notes come from the A0 database of run R6, which holds
+the single-scan leaf unit. The clock latencies and pin positions were read
+from it by ``make views``, which writes every view in section 9, and the
+other figures are those of the sign-off run R6.
 
 2. Outline and pins
 ===================
@@ -135,18 +135,18 @@ measured drop from the feed points, and the chip's grid from its bumps to
 the M8 straps must keep within the rest. Each SRAM is counted as 2.5 mW,
 and the power run reads copies of the macros' timing views without their
 own internal and leakage power, so that no SRAM is counted twice. The table
-gives the figures of the sign-off run on R4, at TT.
+gives the figures of the sign-off run R6, at TT.
 
 ============================ ============ ============
 Figure                       VDD          VSS
 ============================ ============ ============
 Limit per rail               2%           2%
-Block's drop, its share      1.39%        1.43%
-Left to the chip             0.61%        0.57%
+Block's drop, its share      1.72%        1.55%
+Left to the chip             0.28%        0.45%
 ============================ ============ ============
 
-The drops are of the 0.7 V supply, 9.7 mV on VDD and 10.0 mV on VSS. The
-block draws 95.2 mW in that run, about 30 mW of it in the 12 SRAMs.
+The drops are of the 0.7 V supply, 12.0 mV on VDD and 10.9 mV on VSS. The
+block draws 102.0 mW in that run, about 30 mW of it in the 12 SRAMs.
 
 4. Clocks
 =========
@@ -172,7 +172,7 @@ The port budgets count from the mean clock arrival at the block's
 registers, so the chip must clock its own registers on the block's port
 paths that much after the edge at the block's clock pin. The table gives
 the latency from an ideal edge at the pin, measured by ``make views`` on
-the A0 database of R4 with one corner loaded in each session and the
+the A0 database of R6 with one corner loaded in each session and the
 parasitics extracted from the routed layout. The mean is taken over the
 registers, the earliest and latest arrivals over every clock pin with the
 5% derates, and the last column gives the Liberty models' clock-tree delay
@@ -181,22 +181,23 @@ at an ideal edge, early and late.
 ========= ====== ========== ========== ========== ==================
 Clock     Corner Mean (ps)  Earliest   Latest     Model, early/late
 ========= ====== ========== ========== ========== ==================
-core_clk  SS     405.5      346.2      460.1      364.4 / 438.2
-core_clk  TT     299.5      255.0      338.4      268.4 / 322.3
-core_clk  FF     238.8      202.7      271.4      213.4 / 258.4
-reg_clk   SS     154.0      141.0      167.6      148.4 / 159.6
-reg_clk   TT     114.3      104.6      124.5      110.1 / 118.6
-reg_clk   FF     91.4       83.5       100.2      87.9 / 95.5
+core_clk  SS     422.6      361.6      473.8      380.7 / 451.2
+core_clk  TT     314.1      267.5      356.0      281.6 / 339.0
+core_clk  FF     252.0      213.6      288.8      224.9 / 275.0
+reg_clk   SS     130.0      117.9      143.9      124.1 / 137.0
+reg_clk   TT     96.5       87.4       107.0      92.0 / 101.9
+reg_clk   FF     77.2       69.6       86.2       73.3 / 82.1
 ========= ====== ========== ========== ========== ==================
 
 The earliest ``core_clk`` pins are SRAM clock pins on their early branches.
-At TT and FF the latest is the clock pin of a staging FIFO SRAM. Sign-off
+At TT and FF the latest is the clock pin of a triangle buffer SRAM, and at
+SS a register of lane 1's egress. Sign-off
 drives the clock pin through the ``BUFx4_ASAP7_75t_R`` of the constraints
 and extracts the layout on its own, and read a mean ``core_clk`` arrival of
-418.5, 309.7 and 247.6 ps at SS, TT and FF in R4. The port registers lie
-within 16.3 ps of the mean in that run, against 33 ps, 5% of the B0
+434.9, 323.4 and 259.6 ps at SS, TT and FF in R6. The port registers lie
+within 14.5 ps of the mean in that run, against 33 ps, 5% of the B0
 period. The clock tree is frozen for B0, and B0's own latencies are given
-in the ECO's run record.
+in the run record of the single-scan leaf unit (round E4, run B2).
 
 4.3 Port budgets
 ----------------
@@ -298,11 +299,11 @@ Item                 A0                     B0
 core_clk period      694.4 ps               666.6 ps
 ``bu_*`` budgets     312.5 ps               300.0 ps
 ``l2_*`` budgets     347.2 ps               333.3 ps
-Netlist and wiring   run R4                 A0 with the ECO's changes
+Netlist and wiring   run R6                 A0 with the ECO's changes
 ==================== ====================== ==============================
 
 B0's changed-instance count, SLVT share, clock latency and IR drop are
-given in the ECO's run record.
+given in the run record of the single-scan leaf unit (round E4, run B2).
 
 9. Hand-off views
 =================

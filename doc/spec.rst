@@ -872,7 +872,12 @@ the feed points.
 bound of 25 ps on the skew between its registers. The lane clock gates and
 the clock gates that synthesis infers for enabled registers of 32 bits or
 more sit in the tree, and each branch behind a gate is balanced with the
-rest. ``reg_clk`` has a tree of its own.
+rest. ``reg_clk`` has a tree of its own. A lane's gate is open while the
+lane has an input beat or work in any of its units, and the arbiter's gate
+while a record waits or the arbiter, its FIFO or its output holds a beat or
+an event. Both stay closed while the encoder rests with L2 ready, which the
+project's gate check (``make gate-idle``) measures after reset and after
+traffic.
 
 The SRAM clock pins leave the tree while it is built. Each then gets a
 buffer of its own beside its pin, fed from the branch whose arrival lies
