@@ -214,5 +214,7 @@ alone is busy. No test fails on it, and it stays a listed miss.
 The first global route of R6 left seven gcell edges eight tracks over the
 reserve, all within 4 um of the notch's inner corner, where release 1.0
 left one. No new attempt at that cause was made, and the item stays open
-(run record of the route overflow). The hand-off views were built and read
-back by ``make views`` in the CI run named in the README.
+(run record of the route overflow). The hand-off views of R6 and E4 were
+built and read back by ``make views``. A CI run on a clean clone of commit
+46ed965 with an empty home folder passed all 22 of its steps in about 27
+minutes, and rebuilt R6's final DEF byte for byte.
