@@ -61,3 +61,14 @@ proc hook_worst_slack {corner side} {
     if {[llength $scenes] != 1} { error "no scene of the $corner corner" }
     sta::worst_slack_scene [lindex $scenes 0] $side
 }
+
+# Global route that returns its gcell edges over the reserve and the tracks
+# by which they exceed it, from the router's count; none are named when the
+# route has no overflow.
+proc hook_global_route_overflow {args} {
+    tee -variable messages [list global_route {*}$args]
+    if {[regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $messages -> edges tracks]} {
+        return [list $edges $tracks]
+    }
+    return {0 0}
+}

@@ -34,6 +34,13 @@ set clock_gate_cell ICGx2_ASAP7_75t_L
 set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *_R}
 set_dont_use $barred
 
+# Hierarchy
+# Every module keeps its instance path in the cell names, while logic is
+# still optimized across the module borders, so that the floorplan can hold
+# each unit in its tile by a query on those names. The netlist is written
+# flat with the paths.
+set_keep_hierarchy -all -across
+
 # Sources
 set options [list -top $top]
 foreach folder $::env(RTL_INCLUDES) { lappend options -include $folder }
@@ -59,7 +66,7 @@ set_clock_gating -cells $clock_gate_cell -min_bits $::env(CLOCK_GATE_BITS)
 # Build
 # The hints hold the stages and the gated registers that guide eqcheck.
 synthesize -stages $out/stages
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
 write_hints $out/hints
 
 # Reports
