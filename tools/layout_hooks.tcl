@@ -14,8 +14,8 @@ proc hook_clock_tree_options {skew} {
 
 # Repair on extracted wires after detailed routing, then the router's
 # markers mended where it can.
-proc hook_routed_repair {extract_options hold_margin bottom top} {
-    repair_routed_timing -extract_args $extract_options -hold_margin $hold_margin \
+proc hook_routed_repair {extract_options setup_margin hold_margin bottom top} {
+    repair_routed_timing -extract_args $extract_options -setup_margin $setup_margin -hold_margin $hold_margin \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
     finish_route
 }
