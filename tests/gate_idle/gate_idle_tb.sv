@@ -1,6 +1,6 @@
 // ============================================================================
 // gate_idle_tb.sv
-// Clock gates closed while the encoder rests
+// Clock gates closed at rest, collapse busy at work
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -120,6 +120,70 @@ module gate_idle_tb;
     end
     if (l2_valid === 1'b1 && l2_ready === 1'b1) begin
       beats_out++;
+    end
+  end
+
+  // ==========================================================================
+  // Collapse work
+  // ==========================================================================
+
+  // A lane's gate is open while any of its units has work. Collapse holds a
+  // treelet from its hand-over to the hand-out of its last node and its last
+  // leaf, and its busy must be 1 in every lane cycle of that time. The lane's
+  // occupancy covers the same cycles, so a collapse unit that never reports
+  // busy changes nothing at the ports, and only this watch can see it.
+  int unsigned handed_over = 0;
+  int unsigned handed_out = 0;
+
+  for (genvar lane = 0; lane < bvh_pkg::LANES; lane++) begin : gen_collapse
+    wire       busy           = dut.gen_lane[lane].u_lane.u_collapse.busy;
+    wire [1:0] slot_ready_set = dut.gen_lane[lane].u_lane.u_collapse.slot_ready_set;
+    wire       node_taken     = dut.gen_lane[lane].u_lane.u_collapse.node_valid &&
+                                dut.gen_lane[lane].u_lane.u_collapse.node_ready &&
+                                dut.gen_lane[lane].u_lane.u_collapse.node_last;
+    wire       node_slot      = dut.gen_lane[lane].u_lane.u_collapse.node_slot;
+    wire       leaf_taken     = dut.gen_lane[lane].u_lane.u_collapse.leaf_valid &&
+                                dut.gen_lane[lane].u_lane.u_collapse.leaf_ready &&
+                                dut.gen_lane[lane].u_lane.u_collapse.leaf_end;
+    wire       leaf_slot      = dut.gen_lane[lane].u_lane.u_collapse.leaf_slot;
+
+    logic [1:0] node_owed = 2'b00;
+    logic [1:0] leaf_owed = 2'b00;
+
+    always @(posedge dut.gen_lane[lane].u_lane_gate.gated_clk) begin
+      logic [1:0] node_next;
+      logic [1:0] leaf_next;
+
+      if ((node_owed | leaf_owed) != 2'b00 && busy !== 1'b1) begin
+        fail($sformatf("lane %0d collapse not busy while it holds a treelet, last node owed %b, last leaf owed %b",
+                       lane, node_owed, leaf_owed));
+      end
+
+      node_next = node_owed;
+      leaf_next = leaf_owed;
+      if (node_taken === 1'b1) begin
+        node_next[node_slot] = 1'b0;
+      end
+      if (leaf_taken === 1'b1) begin
+        leaf_next[leaf_slot] = 1'b0;
+      end
+
+      for (int slot = 0; slot < 2; slot++) begin
+        if ((node_owed[slot] || leaf_owed[slot]) && !(node_next[slot] || leaf_next[slot])) begin
+          handed_out++;
+        end
+        if (slot_ready_set[slot] === 1'b1) begin
+          if (node_next[slot] || leaf_next[slot]) begin
+            fail($sformatf("lane %0d collapse took slot %0d while it still held it", lane, slot));
+          end
+          node_next[slot] = 1'b1;
+          leaf_next[slot] = 1'b1;
+          handed_over++;
+        end
+      end
+
+      node_owed <= node_next;
+      leaf_owed <= leaf_next;
     end
   end
 
@@ -260,11 +324,15 @@ module gate_idle_tb;
                      sent_beats, beats_out, arb_edges - arb_busy_edges));
     end
     check_closed("rest after traffic");
+    if (handed_over != TREELETS || handed_out != handed_over) begin
+      fail($sformatf("collapse took %0d of %0d treelets and handed out %0d", handed_over, TREELETS, handed_out));
+    end
 
     phase = "end";
     $display("NOTE %0d beats in, %0d beats out", beats_in, beats_out);
+    $display("NOTE collapse took %0d treelets and handed out %0d", handed_over, handed_out);
     if (errors == 0) begin
-      $display("GATE IDLE PASS: every clock gate closed at rest");
+      $display("GATE IDLE PASS: every clock gate closed at rest, collapse busy while it held work");
     end else begin
       $display("GATE IDLE FAIL: %0d errors", errors);
       $error("gate idle check failed");
