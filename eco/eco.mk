@@ -12,7 +12,7 @@ ECO_ROUNDS   ?= 1
 B0_PERIOD    := 666.6
 B0_DIR       := $(BUILD_DIR)_b0
 B0_CONFIG    := signoff/bvh_encoder_b0.toml
-ECO_SCRIPTS  := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl report.tcl) \
+ECO_SCRIPTS  := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl report.tcl tiles.tcl) \
                 $(addprefix eco/,round.tcl settings.tcl figures.tcl)
 
 last_round     := $(lastword $(ECO_ROUNDS))

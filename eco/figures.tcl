@@ -203,3 +203,27 @@ proc report_endpoints {file title} {
     puts $report ""
     close $report
 }
+
+# ----------------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------------
+# The register that the port budgets count from, and the mean clock arrival
+# of the registers at each corner, in ps.
+proc report_port_reference {file} {
+    set report [open $file a]
+    foreach clock {core_clk reg_clk} {
+        set reference [at_mean_arrival $clock]
+        if {[llength $reference] != 4} { error "round: no port reference register for $clock" }
+        set pin [lindex $reference 3]
+        puts $report "Port reference of $clock: [get_full_name $pin]"
+        foreach corner $::corners {
+            with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+            if {![regexp "\\($clock \\^\\) r\\s+(\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+                error "round: no rising $clock arrival at the port reference"
+            }
+            puts $report [format "  at %-5s mean register arrival %7.1f ps, port reference %7.1f ps" $corner \
+                [mean_clock_arrival $clock $corner] [expr {($early + $late) / 2}]]
+        }
+    }
+    close $report
+}

@@ -9,6 +9,7 @@ set ::CORE_PERIOD $::env(CORE_PERIOD)
 set corners {slow fast}
 source [file join $eco_dir .. flow setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/tiles.tcl
 source $eco_dir/settings.tcl
 source $eco_dir/figures.tcl
 set report_file $stage_dir/round.rpt
@@ -23,6 +24,12 @@ set_propagated_clock [all_clocks]
 set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing {*}$extract_options
+
+# Port budgets count from the mean arrival of the extracted tree, so the
+# constraints are read again once the wires are extracted.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_port_reference $report_file
 report_stage start
 report_endpoints $report_file "Round $round start, core_clk at $::CORE_PERIOD ps"
 
@@ -344,6 +351,7 @@ foreach inst [$block getInsts] {
     dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
+join_tile_groups
 detailed_placement
 dict for {name status} $statuses {
     [$block findInst $name] setPlacementStatus $status
