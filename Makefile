@@ -10,8 +10,10 @@ include tools/gate.mk
 include flow/checks.mk
 include tests/leaf_latency/leaf_latency.mk
 include tests/gate_idle/gate_idle.mk
+include tests/gate_idle/collapse_fault.mk
 include eco/eco.mk
 include flow/views.mk
+include flow/hold_buffers.mk
 
 CONFIG      := signoff/bvh_encoder.toml
 SIGNOFF_DIR := build/signoff
@@ -47,7 +49,7 @@ signoff-slack: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
               gate-idle check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault \
-              four-state-fault leaf-latency-fault gate-idle-fault
+              four-state-fault leaf-latency-fault gate-idle-fault gate-idle-collapse-fault
 SIGNOFF_RECORD ?=
 
 own-checks: $(OWN_CHECKS)

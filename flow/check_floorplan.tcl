@@ -443,18 +443,48 @@ if {$stage ne "floorplan"} {
     verdict scan_balance $faults $spread
     verdict scan_ends $end_faults "no chain ends on a synchronizer's first stage"
 
-    # Tile share of each lane's cells, for the record
-    for {set lane 0} {$lane < $outline_lanes} {incr lane} {
-        set tile [dict get $tiles lane$lane]
-        set total 0
-        set home 0
-        foreach inst [$block getInsts] {
-            if {![regexp "^gen_lane\\\\?\\\[$lane\\\\?\\\]" [$inst getName]]} continue
-            incr total
+    # Units in their tiles
+    # Each unit's cells, found by instance path, must lie in the boxes that
+    # the floorplan's tile regions give that unit, taken afresh from the
+    # outline and not from the layout's own regions. Without the regions the
+    # shares in the plain tiles are noted for the record.
+    if {$tile_regions} {
+        lassign [placement_regions $tiles $outline_lanes [package_bus_taps $::env(PACKAGE_FILE) $outline_lanes]] regions units
+    } else {
+        set regions [dict map {name box} $tiles { list $box }]
+        set units {}
+        dict for {name box} $tiles { if {[string match lane* $name]} { lappend units $name "gen_lane\\\[[string range $name 4 end]\\\].*" } }
+        lappend units out "u_out_arb.*" control "u_reg_if.*" control "u_csr.*"
+    }
+    set faults {}
+    set counts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set inst_name [string map {\\ ""} [$inst getName]]
+        foreach {name pattern} $units {
+            if {![string match $pattern $inst_name]} continue
             lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-            if {[inside [list $x1 $y1 $x1 $y1] $tile]} { incr home }
+            set home 0
+            foreach box [dict get $regions $name] {
+                if {[inside [list $x1 $y1 $x1 $y1] $box]} { set home 1 }
+            }
+            dict incr counts "$name total"
+            if {$home} { dict incr counts "$name home" }
+            break
         }
-        if {$total} { puts [format "NOTE lane%d: %.1f%% of %d cells in its tile" $lane [expr {100.0 * $home / $total}] $total] }
+    }
+    set shares {}
+    foreach name [lsort -unique [dict keys $regions]] {
+        if {![dict exists $counts "$name total"]} { lappend faults "no cells of $name"; continue }
+        set total [dict get $counts "$name total"]
+        set home [expr {[dict exists $counts "$name home"] ? [dict get $counts "$name home"] : 0}]
+        lappend shares [format "%s %.1f%% of %d" $name [expr {100.0 * $home / $total}] $total]
+        if {$home < $total} { lappend faults "[expr {$total - $home}] cells of $name outside its tile" }
+    }
+    if {$tile_regions} {
+        verdict tile_units $faults "units in their tiles: [join $shares {, }]"
+    } else {
+        puts "NOTE units in their tiles: [join $shares {, }]"
     }
 }
 

@@ -21,10 +21,11 @@ check-layout: $(LAYOUT_DEF)
 	$(call check_layout,$(LAYOUT_DEF),final)
 
 # The check must fail a layout with every third LVT cell swapped to SLVT, a
-# tenth of one chain moved into another, a reg_clk flop in a core chain and a
-# chain that ends on a synchronizer's first stage, which
-# tests/cases/layout_fault.tcl makes from a copy of the placed DEF.
-LAYOUT_FAULT_CHECKS := slvt_share slvt_aim scan_clocks scan_balance scan_ends
+# tenth of one chain moved into another, a reg_clk flop in a core chain, a
+# chain that ends on a synchronizer's first stage and a cell of lane 1 in
+# lane 0's tile, which tests/cases/layout_fault.tcl makes from a copy of the
+# placed DEF.
+LAYOUT_FAULT_CHECKS := slvt_share slvt_aim scan_clocks scan_balance scan_ends tile_units
 
 check-layout-fault: $(LAYOUT_FAULT_SOURCE)
 	@mkdir -p $(LAYOUT_FAULT_DIR)

@@ -7,6 +7,7 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/tiles.tcl
 source $flow_dir/clock.tcl
 source $flow_dir/scan.tcl
 
@@ -32,6 +33,7 @@ reorder_scan_chains $scan_chains
 # An SRAM clocked early meets its 50 ps input hold with fewer buffers, and
 # its read data, which is the longer path, gains the same time.
 attach_macro_clocks $macro_clocks $macro_clock_offset $macro_clock_candidates
+join_tile_groups
 detailed_placement
 
 # Port budgets count from the mean arrival of the built tree.
@@ -45,6 +47,7 @@ report_stage cts
 # Repair
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_tile_groups
 detailed_placement
 check_placement
 estimate_parasitics -placement

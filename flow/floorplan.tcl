@@ -198,15 +198,17 @@ dict for {name tile} $tiles {
     }
 }
 
-# The staging pair stands back to back at the top of the middle tile, so the
-# south edge below stays free for the L2 pins and their registers.
+# The staging pair stands back to back at the top of the middle tile's
+# south row, so the south edge below stays free for the L2 pins and their
+# registers. A bus channel, where set, keeps rows free above it.
 lassign [dict get $tiles out] x1 y1 x2 y2
 set fifo_low  [find_macro fakeram7_256x256 u_stage_fifo.u_ram_0]
 set fifo_high [find_macro fakeram7_256x256 u_stage_fifo.u_ram_1]
 set fifo_width [lindex [macro_size $fifo_low] 0]
 set middle [expr {($x1 + $x2) / 2}]
-place_column [list $fifo_low] [expr {$middle - $macro_gap / 2 - $fifo_width}] R0 [dict get $tiles out] north
-place_column [list $fifo_high] [expr {$middle + $macro_gap / 2}] MY [dict get $tiles out] north
+set fifo_tile [list $x1 $y1 $x2 [expr {min($y2, $notch_y - $bus_channel)}]]
+place_column [list $fifo_low] [expr {$middle - $macro_gap / 2 - $fifo_width}] R0 $fifo_tile north
+place_column [list $fifo_high] [expr {$middle + $macro_gap / 2}] MY $fifo_tile north
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -250,7 +252,7 @@ proc edge_gap {edge around low high} {
 lassign [edge_gap left $notch_y [expr {$notch_y / 2}] [expr {($notch_y + $outline_height) / 2}]] west_low west_high
 lassign [edge_gap top $north_split 0 $notch_x] north_low north_high
 lassign [dict get $tiles out] out_x1 out_y1 out_x2 out_y2
-lassign [edge_gap bottom [expr {($out_x1 + $out_x2) / 2}] $out_x1 $out_x2] south_low south_high
+lassign [edge_gap bottom [expr {($out_x1 + $notch_x) / 2}] $out_x1 $notch_x] south_low south_high
 
 set_io_pin_constraint -pin_names {bu_*} -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names {l2_*} -region bottom:$south_low-$south_high

@@ -89,15 +89,16 @@ $(FLOORPLAN_DIR)/floorplan.def $(FLOORPLAN_DIR)/outline.tcl: $(FLOORPLAN_DIR)/fl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_SCRIPTS := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl place.tcl report.tcl scan.tcl)
+PLACE_SCRIPTS := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl place.tcl report.tcl scan.tcl tiles.tcl)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call digest,$(FLOORPLAN_DIR)/floorplan.odb $(SDC_FUNC) $(PLACE_SCRIPTS),$(PNR))
+	$(call digest,$(FLOORPLAN_DIR)/floorplan.odb $(FLOORPLAN_DIR)/outline.tcl $(PACKAGE_FILE) $(SDC_FUNC) $(PLACE_SCRIPTS),$(PNR))
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	@rm -f $(PLACE_DIR)/summary.rpt
 	$(call run_stage,place,$(PLACE_DIR)/place.log, \
-	    env STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC_FILE=$(SDC_FUNC) $(PNR) flow/place.tcl)
+	    env STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl \
+	    PACKAGE_FILE=$(PACKAGE_FILE) SDC_FILE=$(SDC_FUNC) $(PNR) flow/place.tcl)
 	@cat $(PLACE_DIR)/summary.rpt
 
 $(PLACE_DIR)/place.def $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb
@@ -108,8 +109,8 @@ $(PLACE_DIR)/place.def $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb
 CTS_DIR      := $(BUILD_DIR)/cts
 ROUTE_DIR    := $(BUILD_DIR)/route
 FINAL_DIR    := $(BUILD_DIR)/final
-CTS_SCRIPTS  := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl cts.tcl clock.tcl scan.tcl report.tcl)
-ROUTE_SCRIPTS := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl route.tcl report.tcl)
+CTS_SCRIPTS  := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl cts.tcl clock.tcl scan.tcl report.tcl tiles.tcl)
+ROUTE_SCRIPTS := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl route.tcl report.tcl tiles.tcl)
 FINAL_SCRIPTS := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl final.tcl report.tcl)
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
@@ -128,7 +129,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	@rm -f $(ROUTE_DIR)/summary.rpt
 	$(call run_stage,route,$(ROUTE_DIR)/route.log, \
 	    env STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/cts.odb SDC_FILE=$(SDC_FUNC) $(PNR) flow/route.tcl)
-	@cat $(ROUTE_DIR)/summary.rpt
+	@cat $(ROUTE_DIR)/first_route.rpt $(ROUTE_DIR)/summary.rpt
 
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
 	$(call digest,$(ROUTE_DIR)/route.odb $(SDC_FUNC) $(FINAL_SCRIPTS),$(PNR))
@@ -191,7 +192,7 @@ doc/layout.png: $(FINAL_DIR)/final.def $(FLOORPLAN_DIR)/outline.tcl flow/picture
 
 # Holds a DEF to the floorplan and scan targets. A third argument replaces
 # the A0 aim for the SLVT share, and none drops it.
-check_layout = env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl CHECK_DEF=$(1) CHECK_STAGE=$(2) \
+check_layout = env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PACKAGE_FILE=$(PACKAGE_FILE) CHECK_DEF=$(1) CHECK_STAGE=$(2) \
     $(if $(3),CHECK_SLVT_AIM=$(3)) $(LAYOUT_TOOL) flow/check_floorplan.tcl
 
 FAULT_DIR := $(BUILD_DIR)/faults

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/tiles.tcl
 source $flow_dir/scan.tcl
 
 # Global placement
@@ -12,6 +13,18 @@ source $flow_dir/scan.tcl
 # the late paths that timing repair finds.
 set_dont_use $repair_only
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Tile regions
+# Where the tiles hold their units, the first placement sizes and buffers
+# the netlist, and the second holds each tile's cells in its region. Cells
+# outside every region would need rows outside them, and the tiles cover
+# the L, so the second placement leaves the netlist alone.
+if {$tile_regions} {
+    source $::env(OUTLINE_FILE)
+    set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y $outline_lanes]
+    create_tile_regions {*}[placement_regions $tiles $outline_lanes [package_bus_taps $::env(PACKAGE_FILE) $outline_lanes]]
+    global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+}
 estimate_parasitics -placement
 report_stage global_place
 
@@ -27,6 +40,7 @@ buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 hold_scan_enable_tree
+join_tile_groups
 detailed_placement
 estimate_parasitics -placement
 report_stage repair_design
@@ -36,6 +50,7 @@ report_stage repair_design
 unset_dont_use $repair_only
 set_dont_use $dont_use
 repair_timing -setup -repair_tns 100
+join_tile_groups
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

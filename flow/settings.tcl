@@ -42,6 +42,28 @@ set macro_pin_layer  M4
 set mouth_depth      10.0
 set pin_margin       4.0
 
+# Tile regions
+# Each tile holds its units in a placement region. The output tile reaches
+# out_reach into the far arm for the staging pair's east pins, and the bus
+# channel above the pair belongs to no region. The bus stage of the far lane
+# stands in a box at the arm's west entry between bus_low and bus_high, and
+# the distributor's core in a box at the west edge below lane 0's macros.
+# Lane 0 reaches lane_reach into the north row in front of its treelet pair.
+# A width of 0 puts a stage or the core with its lane, and a control height
+# of 0 leaves the control tile whole.
+set tile_regions     1
+set control_height   0.0
+set out_reach        15.0
+set lane_reach       10.0
+set bus_channel      16.0
+set bus_stage_width  15.0
+set bus_first_width  0.0
+set bus_low          110.0
+set bus_high         138.0
+set in_width         30.0
+set in_low           70.0
+set in_high          113.0
+
 # ----------------------------------------------------------------------------
 # Pins and routing
 # ----------------------------------------------------------------------------
@@ -85,6 +107,10 @@ set macro_clock_offset 40
 set macro_clock_buffer_delay 15
 set macro_clock_candidates 40
 set hold_margin        10
+
+# Setup slack that routing's repair keeps in hand at A0, for the B0 rounds,
+# which may not resize registers
+set setup_margin       10
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -40,9 +40,10 @@ step four-state-fault make four-state-fault
 step leaf-latency make leaf-latency
 step leaf-latency-fault make leaf-latency-fault
 
-# Clock gates closed at rest, and the fault case
+# Clock gates closed at rest and collapse busy at work, and the fault cases
 step gate-idle make gate-idle
 step gate-idle-fault make gate-idle-fault
+step gate-idle-collapse-fault make gate-idle-collapse-fault
 
 # Full-size flow through detailed routing, fill and the GDS
 step flow make final gds
@@ -50,6 +51,10 @@ step flow make final gds
 # Gate on the routed layout, and its fault case
 step check-route make check-route
 step check-route-fault make check-route-fault
+
+# Hold buffers by class, and the fault case
+step hold-buffers make hold-buffers
+step hold-buffers-fault make hold-buffers-fault
 
 # Constraints and taps on the placed layout
 step signoff-early make signoff-early

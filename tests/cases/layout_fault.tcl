@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_fault.tcl
-# Placed layout with extra SLVT and damaged scan chains
+# Placed layout with extra SLVT, damaged chains and a stray cell
 # ============================================================================
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. .. flow]]
@@ -150,5 +150,20 @@ if {[string match *dbBTerm* $entry]} {
 }
 rewire [$synchronizer findITerm SI] [[$tail findITerm QN] getNet]
 puts "fault: chain $chain ends on [$synchronizer getName]"
+
+# ----------------------------------------------------------------------------
+# Tile of a unit
+# ----------------------------------------------------------------------------
+# One cell of lane 1 moves to the middle of lane 0's tile.
+set stray ""
+foreach inst [$block getInsts] {
+    if {[string match {gen_lane\[1\].*} [string map {\\ ""} [$inst getName]]] && ![$inst isFixed]} {
+        set stray $inst
+        break
+    }
+}
+if {$stray eq ""} { error "layout_fault: no cell of lane 1 found" }
+$stray setLocation [ord::microns_to_dbu 48.0] [ord::microns_to_dbu 60.0]
+puts "fault: [$stray getName] of lane 1 moved into lane 0's tile"
 
 write_def $::env(FAULT_DEF)
