@@ -88,6 +88,21 @@ if {$figures_corner in {SS TT}} {
     puts $report [format "\nSRAM clock-pin slew at %s: %.1f ps, worst at %s" $figures_corner $worst $worst_pin]
 }
 
+# SRAM clock arrival against the mean register arrival
+# Each pin's arrival is taken midway between its early and late arrival, as
+# the port budgets take the registers'.
+set mean [mean_clock_arrival core_clk]
+puts $report [format "\nSRAM clock arrival at %s against the mean register arrival of %.1f ps" $figures_corner $mean]
+set srams [lsort [lmap cell [get_cells -filter "ref_name =~ fakeram*" *] { get_full_name $cell }]]
+if {[llength $srams] != 12} { error "run_figures: [llength $srams] SRAMs, not 12" }
+foreach inst $srams {
+    with_output_to_variable text { report_arrival -digits 2 $inst/clk }
+    if {![regexp {\(core_clk \^\) r\s+([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "run_figures: no rising core_clk arrival at $inst/clk"
+    }
+    puts $report [format "  %-56s %+7.1f ps" $inst [expr {($early + $late) / 2 - $mean}]]
+}
+
 # Hold buffers on scan links and on functional paths
 # A hold buffer is on a scan link when the walk back from a flop's scan
 # input through buffers and inverters passes it.
@@ -146,6 +161,31 @@ if {$figures_corner eq "SS"} {
         [dict get $areas filler]]
     puts $report [format "Utilization of the L, cells and SRAMs over %.0f um2: %.1f%%" \
         $outline_area [expr {100.0 * $core_area / $outline_area}]]
+
+    # Utilization of each tile, by the centre of each logic cell and SRAM
+    source $flow_dir/tiles.tcl
+    set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y $outline_lanes]
+    set tile_areas [dict map {name tile} $tiles { expr 0.0 }]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        dict for {name tile} $tiles {
+            lassign $tile x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                dict set tile_areas $name [expr {[dict get $tile_areas $name] + $area}]
+            }
+        }
+    }
+    dict for {name tile} $tiles {
+        lassign $tile x1 y1 x2 y2
+        set tile_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+        puts $report [format "Utilization of tile %-8s cells and SRAMs over %6.0f um2: %.1f%%" $name \
+            $tile_area [expr {100.0 * [dict get $tile_areas $name] / $tile_area}]]
+    }
 }
 
 close $report
