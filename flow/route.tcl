@@ -13,11 +13,11 @@ set_propagated_clock [all_clocks]
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Global route
-# The first route weighs no net by its slack, which holds every edge within
-# the reserve at lane 0's triangle column, where M6 alone crosses. Repair on
-# the global routes follows. The router keeps the report's name for the
-# later routes, so the first route's report and its count of edges over the
-# reserve are kept apart.
+# The first route weighs no net by its slack. On release 1.1's floorplan
+# that took its edges over the reserve from five, at the notch's inner
+# corner, to one, and repair on the global routes follows. The router keeps
+# the report's name for the later routes, so the first route's report and
+# its count of edges over the reserve are kept apart.
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 file delete $stage_dir/congestion.rpt $stage_dir/first_congestion.rpt
 lassign [hook_global_route_overflow -critical_nets_percentage 0 -congestion_report_file $stage_dir/congestion.rpt] \

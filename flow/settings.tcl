@@ -43,24 +43,29 @@ set mouth_depth      10.0
 set pin_margin       4.0
 
 # Tile regions
-# Each tile holds its units in a placement region. The output tile reaches
-# out_reach into the far arm for the staging pair's east pins, and the bus
-# channel above the pair belongs to no region. The bus stage of the far lane
-# stands in a box at the arm's west entry between bus_low and bus_high, and
-# the distributor's core in a box at the west edge below lane 0's macros.
-# Lane 0 reaches lane_reach into the north row in front of its treelet pair.
-# A width of 0 puts a stage or the core with its lane, and a control height
-# of 0 leaves the control tile whole.
-set tile_regions     1
+# With tile_regions set, each tile holds its units in a placement region.
+# The output tile then reaches out_reach into the far arm for the staging
+# pair's east pins, lane 0 reaches lane_reach into the north row in front
+# of its treelet pair, and the bus channel above the pair belongs to no
+# region. The far lane's bus stage stands in a box at the arm's west entry
+# between bus_low and bus_high, and the distributor's core in a box at the
+# west edge below lane 0's macros. A width of 0 puts a stage or the core
+# with its lane, and a control height of 0 leaves the control tile whole.
+# Run R7 held every unit so, with the values of commit cf88f23, and left no
+# edge over the reserve in its first global route, but its clock tree kept
+# 54 ps of skew against 26 ps without the regions, and B0 missed by 7.4 ps
+# on lane 0's leaf paths (run record of the route overflow). The regions
+# and the shapes that serve them are off.
+set tile_regions     0
 set control_height   0.0
-set out_reach        15.0
-set lane_reach       10.0
-set bus_channel      16.0
-set bus_stage_width  15.0
+set out_reach        0.0
+set lane_reach       0.0
+set bus_channel      0.0
+set bus_stage_width  0.0
 set bus_first_width  0.0
 set bus_low          110.0
 set bus_high         138.0
-set in_width         30.0
+set in_width         0.0
 set in_low           70.0
 set in_high          113.0
 
