@@ -35,7 +35,12 @@ cell = layout.cell(top)
 if cell is None:
     verdict("gds_top", faults or [f"no cell {top}"], "")
     sys.exit(1)
-box = cell.dbbox()
+# The extent counts geometry only, since a cell's labels are texts that may
+# lie outside its boundary.
+extent = pya.Box()
+for layer in layout.layer_indexes():
+    extent += pya.Region(cell.begin_shapes_rec(layer)).bbox()
+box = extent.to_dtype(layout.dbu)
 width = float(outline_width)
 height = float(outline_height)
 if abs(box.left) > 0.05 or abs(box.bottom) > 0.05 or abs(box.right - width) > 0.05 or abs(box.top - height) > 0.05:

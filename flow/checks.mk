@@ -25,7 +25,9 @@ check-layout: $(LAYOUT_DEF)
 # chain that ends on a synchronizer's first stage and a cell of lane 1 in
 # lane 0's tile, which tests/cases/layout_fault.tcl makes from a copy of the
 # placed DEF.
-LAYOUT_FAULT_CHECKS := slvt_share slvt_aim scan_clocks scan_balance scan_ends tile_units
+# The tile check is a verdict only where the tiles hold their units.
+TILE_REGIONS        := $(shell awk '$$1 == "set" && $$2 == "tile_regions" { print $$3 }' flow/settings.tcl)
+LAYOUT_FAULT_CHECKS := slvt_share slvt_aim scan_clocks scan_balance scan_ends $(if $(filter 1,$(TILE_REGIONS)),tile_units)
 
 check-layout-fault: $(LAYOUT_FAULT_SOURCE)
 	@mkdir -p $(LAYOUT_FAULT_DIR)
