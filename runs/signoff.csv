@@ -7,21 +7,21 @@ bvh_encoder,bench_lanes,2
 bvh_encoder,bench_one_triangle_block_end_cycles,90
 bvh_encoder,bench_unshared_input_beats_per_cycle,0.5549
 bvh_encoder,bench_unshared_lane_beats_per_cycle,0.2775
-bvh_encoder,cell_area_um2,20873.3
+bvh_encoder,cell_area_um2,21238.7
 bvh_encoder,core_area_um2,80919.6
 bvh_encoder,die_area_um2,80919.6
 bvh_encoder,excepted_endpoints,200
 bvh_encoder,exceptions,14
-bvh_encoder,hold_slack_ns,0.011894
+bvh_encoder,hold_slack_ns,0.008779
 bvh_encoder,lane_beats_per_cycle,0.2941
 bvh_encoder,max_delays_ns,10.6944
 bvh_encoder,period_ns,0.6944
-bvh_encoder,power_mw,101.977
-bvh_encoder,setup_slack_ns,0.008078
-bvh_encoder,synth_cells,108085
-bvh_encoder,timed_endpoints,129186
+bvh_encoder,power_mw,102.74
+bvh_encoder,setup_slack_ns,0.010896
+bvh_encoder,synth_cells,110406
+bvh_encoder,timed_endpoints,129190
 bvh_encoder,unshared_lane_beats_per_cycle,0.2775
-bvh_encoder,wire_length_um,1.19415e+06
+bvh_encoder,wire_length_um,1.19315e+06
 bvh_encoder_b0,bench_backpressure_recovered_beats_per_cycle,0.5806
 bvh_encoder_b0,bench_backpressure_reference_beats_per_cycle,0.5806
 bvh_encoder_b0,bench_cycles,12089
