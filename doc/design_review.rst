@@ -16,7 +16,7 @@ A second read of the plan added four cases (R2-1 to R2-4), and a read of
 the plan's revision after the first full pass added DR-14 to DR-17. Every
 finding was accepted, and the fix stands in the specification. No
 requirement was eased. Section 3 gives the review of a proposed change of
-the leaf unit.
+the leaf unit, and section 4 the review of release 1.1.
 
 2. Findings
 ===========
@@ -291,3 +291,67 @@ cut at its cause (LR-12 to LR-14).
      - The choice at the piece's first record and at the walk's own record
        are formed side by side and selected last.
 
+
+4. Review of release 1.1
+========================
+
+A review of release 1.1 raised the four findings RV-1 to RV-4, and the
+work of release 1.2 found RV-5 and RV-6. The table gives each with its
+answer. The run record of release 1.2 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+   * - RV-1
+     - The mutant that holds the collapse unit's ``busy`` at 0 survives
+       sign-off's mutant run. A lane's busy is the OR of its units' busy
+       outputs and of its occupancy, which counts a treelet from its header
+       until its last node record and leaf block have left the lane, and
+       collapse works only inside that time, so neither the lane's gate
+       nor the status register changes.
+     - low
+     - The gate check follows each lane's collapse unit by instance name
+       and requires ``busy`` in every lane cycle from a treelet's hand-over
+       to the hand-out of its last node and leaf. Its fault case
+       (``make gate-idle-collapse-fault``) applies the mutant to a copy of
+       the RTL and fails in the first cycle after the hand-over. The design
+       is unchanged. Sign-off's bench reads the ports only and still cannot
+       see the mutant.
+   * - RV-2
+     - The specification put each SRAM's clock pin about 40 ps before the
+       mean register arrival, and the routed trees put the staging FIFO's
+       clock pins after it.
+     - medium
+     - The specification now states what the flow builds and what it gives
+       at SS and FF, with the consequence for the SRAM paths (section 14).
+   * - RV-3
+     - Hold repair added 10,624 buffers to R6, 8.2% of its cells, with no
+       count by cause.
+     - low
+     - ``make hold-buffers`` counts them by the class of their chain. It
+       gives the baseline for a later recovery job, and nothing was
+       reduced for its own sake.
+   * - RV-4
+     - The README's picture named no tile.
+     - low
+     - The picture names the tiles, the SRAMs by their unit, the notch and
+       the pin groups.
+   * - RV-5
+     - The run records read the overflow of the first global route from a
+       report that the later incremental routes of the stage overwrite.
+       R6's seven edges were those of its last route, and its first route
+       left five.
+     - medium
+     - The route stage keeps the router's count of the first route and its
+       report apart from the later ones.
+   * - RV-6
+     - The B0 round read the constraints before its extraction, so its port
+       budgets counted from a register chosen on unextracted wires.
+     - low
+     - The round reads the constraints again after extraction and gives
+       the reference register's arrival and the mean arrival at each corner.

@@ -18,10 +18,10 @@ and M9 over it belong to the chip's power grid. Two databases are handed
 over: A0 at 1.44 GHz and B0 at 1.5 GHz, which is A0 after timing ECO rounds
 (section 8).
 
-Figures in these notes come from the A0 database of run R6, which holds
-the single-scan leaf unit. The clock latencies and pin positions were read
-from it by ``make views``, which writes every view in section 9, and the
-other figures are those of the sign-off run R6.
+Figures in these notes come from the A0 database of run R8, release 1.2,
+at commit 0865f6a. The clock latencies and pin positions were read from it
+by ``make views``, which writes every view in section 9, and the other
+figures are those of the sign-off run R8 within ``make signoff``.
 
 2. Outline and pins
 ===================
@@ -62,20 +62,27 @@ Ports                Edge   Bits  Layers     Span along the edge (um)
 ==================== ====== ===== ========== ==========================
 ``bu_*``             west   515   M4, M6     y = 74.6 to 152.3
 ``l2_*``             south  556   M5, M7     x = 100.0 to 169.4
-``reg_*``            north  77    M5, M7     x = 105.5 to 124.7
-``core_clk``         north  1     M5         x = 99.2
-``reg_clk``          north  1     M5         x = 107.7
-``core_rst_n``       north  1     M7         x = 65.4
-``reg_rst_n``        north  1     M5         x = 110.1
-``scan_en``          north  1     M5         x = 135.6
+``reg_*``            north  77    M5, M7     x = 144.1 to 164.3
+``core_clk``         north  1     M5         x = 90.5
+``reg_clk``          north  1     M7         x = 147.0
+``core_rst_n``       north  1     M7         x = 165.4
+``reg_rst_n``        north  1     M7         x = 148.4
+``scan_en``          north  1     M5         x = 140.2
 ``scan_in``          north  16    M5, M7     x = 4.1 to 4.9
-``scan_out``         north  16    M5, M7     x = 162.4 to 167.2
+``scan_out``         north  16    M5, M7     x = 152.6 to 153.9
 ==================== ====== ===== ========== ==========================
 
 Write data bits 3 to 31 of the register port, which no register reads,
 lie outside that span. The pin placer put them at the two ends of the
 north edge west of the notch, at x = 5.0 to 6.0 and 168.9 to 169.4 um.
 The ports and their protocols are given in the interface document.
+
+The pin placer places the pins again in every layout, within the edges and
+spans of the floorplan, and release 1.2's netlist moved 1,127 of the 1,187
+pins from their places in release 1.1, by 3.2 um at the median and 80 um
+at most. The groups keep their edges and spans, but the register port, the
+clock and reset pins and the scan outputs lie elsewhere on the north edge.
+A top built on release 1.1's abstract must take the new one.
 
 3. Power
 ========
@@ -135,18 +142,18 @@ measured drop from the feed points, and the chip's grid from its bumps to
 the M8 straps must keep within the rest. Each SRAM is counted as 2.5 mW,
 and the power run reads copies of the macros' timing views without their
 own internal and leakage power, so that no SRAM is counted twice. The table
-gives the figures of the sign-off run R6, at TT.
+gives the figures of the sign-off run R8, at TT.
 
 ============================ ============ ============
 Figure                       VDD          VSS
 ============================ ============ ============
 Limit per rail               2%           2%
-Block's drop, its share      1.72%        1.55%
-Left to the chip             0.28%        0.45%
+Block's drop, its share      1.42%        1.37%
+Left to the chip             0.58%        0.63%
 ============================ ============ ============
 
-The drops are of the 0.7 V supply, 12.0 mV on VDD and 10.9 mV on VSS. The
-block draws 102.0 mW in that run, about 30 mW of it in the 12 SRAMs.
+The drops are of the 0.7 V supply, 9.9 mV on VDD and 9.6 mV on VSS. The
+block draws 102.7 mW in that run, 30.6 mW of it in the 12 SRAMs.
 
 4. Clocks
 =========
@@ -172,7 +179,7 @@ The port budgets count from the mean clock arrival at the block's
 registers, so the chip must clock its own registers on the block's port
 paths that much after the edge at the block's clock pin. The table gives
 the latency from an ideal edge at the pin, measured by ``make views`` on
-the A0 database of R6 with one corner loaded in each session and the
+the A0 database of R8 with one corner loaded in each session and the
 parasitics extracted from the routed layout. The mean is taken over the
 registers, the earliest and latest arrivals over every clock pin with the
 5% derates, and the last column gives the Liberty models' clock-tree delay
@@ -181,23 +188,24 @@ at an ideal edge, early and late.
 ========= ====== ========== ========== ========== ==================
 Clock     Corner Mean (ps)  Earliest   Latest     Model, early/late
 ========= ====== ========== ========== ========== ==================
-core_clk  SS     422.6      361.6      473.8      380.7 / 451.2
-core_clk  TT     314.1      267.5      356.0      281.6 / 339.0
-core_clk  FF     252.0      213.6      288.8      224.9 / 275.0
-reg_clk   SS     130.0      117.9      143.9      124.1 / 137.0
-reg_clk   TT     96.5       87.4       107.0      92.0 / 101.9
-reg_clk   FF     77.2       69.6       86.2       73.3 / 82.1
+core_clk  SS     448.3      385.6      501.9      405.9 / 478.0
+core_clk  TT     333.3      287.4      379.9      302.5 / 361.8
+core_clk  FF     267.1      231.2      308.7      243.4 / 294.0
+reg_clk   SS     154.0      142.1      166.1      149.6 / 158.2
+reg_clk   TT     114.2      105.3      123.5      110.9 / 117.6
+reg_clk   FF     91.4       84.0       99.4       88.4 / 94.7
 ========= ====== ========== ========== ========== ==================
 
-The earliest ``core_clk`` pins are SRAM clock pins on their early branches.
-At TT and FF the latest is the clock pin of a triangle buffer SRAM, and at
-SS a register of lane 1's egress. Sign-off
-drives the clock pin through the ``BUFx4_ASAP7_75t_R`` of the constraints
-and extracts the layout on its own, and read a mean ``core_clk`` arrival of
-434.9, 323.4 and 259.6 ps at SS, TT and FF in R6. The port registers lie
-within 14.5 ps of the mean in that run, against 33 ps, 5% of the B0
-period. The clock tree is frozen for B0, and B0's own latencies are given
-in the run record of the single-scan leaf unit (round E4, run B2).
+The earliest ``core_clk`` pin at every corner is the clock pin of lane 1's
+treelet SRAM ``u_ram_1`` on its early branch, and the latest a register of
+the distributor's input skid. Each SRAM's arrival is given in the
+specification, section 14. Sign-off drives the clock pin through the
+``BUFx4_ASAP7_75t_R`` of the constraints and extracts the layout on its
+own, and read a mean ``core_clk`` arrival of 456.4, 338.9 and 271.5 ps at
+SS, TT and FF in R8. The port registers lie within 16.6 ps of the mean in
+that run, against 33 ps, 5% of the B0 period. The clock tree is frozen for
+B0, and B0's own latencies are given in the run record of release 1.2
+(round E5, run B3).
 
 4.3 Port budgets
 ----------------
@@ -299,11 +307,11 @@ Item                 A0                     B0
 core_clk period      694.4 ps               666.6 ps
 ``bu_*`` budgets     312.5 ps               300.0 ps
 ``l2_*`` budgets     347.2 ps               333.3 ps
-Netlist and wiring   run R6                 A0 with the ECO's changes
+Netlist and wiring   run R8                 A0 with the ECO's changes
 ==================== ====================== ==============================
 
 B0's changed-instance count, SLVT share, clock latency and IR drop are
-given in the run record of the single-scan leaf unit (round E4, run B2).
+given in the run record of release 1.2 (round E5, run B3).
 
 9. Hand-off views
 =================

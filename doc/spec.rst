@@ -880,11 +880,39 @@ project's gate check (``make gate-idle``) measures after reset and after
 traffic.
 
 The SRAM clock pins leave the tree while it is built. Each then gets a
-buffer of its own beside its pin, fed from the branch whose arrival lies
-nearest 40 ps, plus the buffer's delay, before the mean arrival at the
-registers. An SRAM's inputs need 50 ps of hold, and its read data is the
-longer path out of it, so the early clock serves both. The buffer keeps the
-clock slew at the SRAM pins within that of the registers.
+buffer of its own beside its pin, fed from the branch, among the 40 drivers
+of the tree nearest the pin, whose arrival in the placed tree lies nearest
+40 ps, plus the buffer's delay, before the mean arrival at the registers.
+The buffer keeps the clock slew at the SRAM pins within that of the
+registers. Only branches near the pin are taken, and the routed tree and
+its repair move the arrivals, so the aim is not met everywhere. The table
+gives each SRAM's clock arrival against the mean register arrival in the
+routed A0 database of release 1.2 (run R8), on the sign-off run's
+parasitics, in ps.
+
+================================== ========== ==========
+SRAMs                              SS         FF
+================================== ========== ==========
+Lane 0, treelet buffer             +10.5 to   +7.6 to
+                                   +17.2      +14.8
+Lane 0, triangle buffer            +4.5 to    +0.5 to
+                                   +14.1      +10.1
+Lane 1, treelet buffer             -35.7 to   -20.3 to
+                                   -30.9      -19.0
+Lane 1, triangle buffer            -30.2 to   -16.3 to
+                                   -28.5      -14.7
+Staging FIFO                       -4.0 and   -1.5 and
+                                   +14.8      +12.4
+================================== ========== ==========
+
+Lane 1's SRAMs are clocked early, as planned. Their inputs need less hold
+repair and their read data leave earlier, and their inputs lose that much
+setup. Lane 0's SRAMs and one of the FIFO's are clocked up to 17 ps late.
+Their inputs need that much more hold, which repair gives them with
+buffers, and their read paths lose that much setup. Sign-off times every
+SRAM path at each corner with these arrivals, and the worst hold path of
+R8 at FF ends at an input of lane 0's treelet buffer with 8.9 ps of slack
+in the flow's timer.
 
 The port budgets count from the mean clock arrival at the registers, and the
 registers on port paths lie within 33 ps of it, 5% of the B0 period. The

@@ -208,13 +208,16 @@ event inverted in its busy (``out_arb.sv``, line 471). The sign-off bench
 may not look inside the design, so the project's gate check
 (``make gate-idle``) counts the edges behind every gate at rest. Applied by
 hand to copies of the RTL, it failed all three. The fourth, collapse's busy
-stuck at 0 (``collapse.sv``, line 561), closes a lane's gate while collapse
-alone is busy. No test fails on it, and it stays a listed miss.
+stuck at 0 (``collapse.sv``, line 561), was said here to close a lane's
+gate while collapse alone is busy. That is wrong, since the lane's
+occupancy covers every cycle in which collapse works, and release 1.2's
+gate check fails on it (design review, RV-1).
 
-The first global route of R6 left seven gcell edges eight tracks over the
-reserve, all within 4 um of the notch's inner corner, where release 1.0
-left one. No new attempt at that cause was made, and the item stays open
-(run record of the route overflow). The hand-off views of R6 and E4 were
+The report of R6's global route showed seven gcell edges eight tracks over
+the reserve, all within 4 um of the notch's inner corner, where release 1.0
+showed one. That report was the last incremental route's, and R6's first
+route left five edges (design review, RV-5). No new attempt at that cause
+was made, and the item stayed open (run record of the route overflow). The hand-off views of R6 and E4 were
 built and read back by ``make views``. A CI run on a clean clone of commit
 46ed965 with an empty home folder passed all 22 of its steps in about 27
 minutes, and rebuilt R6's final DEF byte for byte.

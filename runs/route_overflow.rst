@@ -103,3 +103,125 @@ west edge above it, where the notch's obstruction leaves four tracks. The
 leaf unit adds about 6,000 synthesized cells to each lane, and the far lane's
 beat still turns that corner three times, so the cause is the one of
 section 1. No new attempt was made, and detailed routing ended clean.
+
+5. The first global route, measured again
+=========================================
+
+The router keeps the name of its congestion report for the later routes of
+a stage, so the report that sections 1 to 4 read was the one of the last
+incremental route, after repair on the extracted wires, and not of the
+first route. Its own count after the first route tells the two apart. The
+route stage now keeps the first route's count in ``first_route.rpt`` and its
+report, where it writes one, in ``first_congestion.rpt``. The table gives
+both for the release 1.1 layout, rebuilt from its commit 770ca20 byte for
+byte (run R6 again), in the router's count of edges over the reserve.
+
+=============================== =============================== ===============================
+Run                             First global route              Last incremental route
+=============================== =============================== ===============================
+R6 (commit 770ca20)             5 edges, 5 tracks               8 edges, 9 tracks
+=============================== =============================== ===============================
+
+6. Units held in their tiles
+============================
+
+Release 1.2 keeps each unit's instance path in its cells' names (tools
+README, section 3), so a query finds every cell of a lane, of the output
+arbiter with its FIFO, of the register port and of each bus stage. Each
+tile then becomes a placement region, which the legalizer treats as a fence
+for its own cells and as closed to all others. Cells of no named unit, such
+as the top's glue and the placer's buffers, join the tile that holds most of
+the cells and pins they share a net with, and cells that repair or the tree
+builder adds later join the unit whose path they carry or else the tile
+where they stand. The tiles cover the L, so the first global placement
+sizes and buffers the netlist freely, and a second one with the regions
+leaves the netlist alone.
+
+Each attempt below ran through routing at eight threads, or seven from
+A12 on, and the table gives the router's count of edges over the reserve
+after the first route and after the last incremental route, with the
+route stage's worst setup slack in the router's timer. The logs of A6 to A8
+were not kept, and their figure is the number of over-capacity entries in
+the last route's report, as in section 4.
+
+===== ============================================== ============== ============== ==========
+Try   Change over the try before                     First route    Last route     Route WNS
+===== ============================================== ============== ============== ==========
+A6    regions by tile; staging pair under a 20 um    not kept       45 entries     0 ps
+      bus channel; control tile cut to 40 um with
+      the output tile reaching up under it
+A7    control tile whole; output tile 12 um into     not kept       30 entries     0 ps
+      the far arm for the east SRAM's pins
+A8    pair at R6's height; far lane's bus stage in   not kept       71 entries     -174 ps
+      a 15 x 50 um box at the arm's southwest
+      corner, so the beat passes under the pair
+A9    A7 with the far lane's bus stage in a 15 um    0              216 edges      0 ps
+      box at the arm's west entry, y 110 to 138;
+      channel 25 um
+A10   bus channel in no region, so that no cell of   3 edges        2 edges        0 ps
+      the FIFO stands in it
+A11   distributor's core in a 20 x 86 um box at      3 edges        9 edges        0 ps
+      the west edge
+A12   core's box 40 x 43 um below lane 0's           4 edges        2 edges        -35 ps
+      triangle column
+A13   A12 with the first bus stage in a 25 um box    7 edges        3 edges        -25 ps
+      at lane 0's east edge
+A14   A12 with a 20 um channel                       2 edges        4 edges        0 ps
+A15   A14 with the core's box 30 um wide             1 edge         2 edges        0 ps
+A16   A15 with a 16 um channel                       0              0              -40 ps
+A17   A16 with the output tile 15 um into the arm    0              1 edge         0 ps
+===== ============================================== ============== ============== ==========
+
+A6 and A7 moved the overflow away from the notch's inner corner, but the
+staging FIFO's logic filled the channel, since the channel joins the pins on
+the pair's two sides, and in A7 the bus stage registers sat in the top rows
+under the notch edge, so the beat ran along it. A8 crossed the beat with the
+FIFO's east strip at the pair's southeast corner and lost 900 ps in
+placement. A9 put the far lane's stage at the arm's west entry at the height
+of the channel, and no report since has named an edge near the notch
+corner. A10 kept the FIFO's cells out of the channel, which left 551 nets in
+the channel's hot edges against 180 for the beat. From A10 on the remaining
+edges held one track each and moved between lane 0's triangle column, where
+M6 alone crosses it, and the pair's corners.
+
+A17 was then taken into the flow, with three more changes, each at a cause
+that its layout showed. Repair adds tie cells named after a lane's SRAM pin,
+and in A17 four of them stood just outside their lane's tile, so a new cell
+now joins the unit whose path it carries before it joins by location. Lane
+0's treelet pair faces its tile's east edge with 4 um of the lane's rows in
+front of it, so lane 0's region reaches 10 um into the north row there. With
+these two the first route left one edge one track over, at lane 0's
+triangle column, where ingress and distributor nets cross between the
+column's two sides. The first route now weighs no net by its slack, and it
+leaves no edge over the reserve. Repair on the global routes follows, and
+the later incremental routes keep the weights off too.
+
+7. Run R7 and the release layout
+================================
+
+Run R7 is A17 with those three changes and with routing's repair keeping
+10 ps of setup in hand for B0, at commit cf88f23. Every unit lies in its
+tile by the layout check, the far lane's beat enters the arm once below the
+notch edge, and the first global route leaves no edge over the reserve. The
+later incremental routes left 14 edges each, and detailed routing ended
+clean. The sign-off command's slack and electrical checks passed on it,
+with 13.4 ps of setup at SS and 4.1 ps of hold at FF.
+
+B0 did not close on R7. Round 1 took the start at 666.6 ps from -17.3 ps
+over 379 endpoints to -7.5 ps over seven, all in lane 0's leaf unit, and a
+second round reached -7.4 ps. Each of the seven runs from a register of the
+vertex scan to a slot register of the leaf unit, through cells that the
+rounds had already swapped to SLVT and sized. The launch clock arrives at
+443.6 ps and the capture clock at 372.7 ps at SS, which costs 40 ps after
+the common path's pessimism is given back, and a round may touch neither
+registers nor the tree. The tree builder reported 54.5 ps of skew on R7
+against 25.6 ps on R6 and 27.2 ps on the release layout, with the same
+bound of 25 ps. A bound of 15 ps built the same tree.
+
+The release layout therefore keeps release 1.1's floorplan, with the
+synthesis that keeps instance paths, the first route that weighs no net by
+slack and the 10 ps setup margin. Its first global route leaves one gcell
+edge one track over the reserve, over the west edge of lane 1's treelet
+column at (244.53, 64.41) um, and none near the notch's inner corner. Round
+1 of B0 takes it from -15.5 ps over 147 endpoints to 9.8 ps. The row
+``global_route_overflow`` stays in ``signoff/pending`` with that figure.
