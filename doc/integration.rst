@@ -362,10 +362,11 @@ where clock-to-output must rise from FF through TT to SS. Both netlists are
 linked against the kit's views, each SPEF is read under its own name on the
 logical netlist with every loaded net annotated, both SDC files are read
 with the expected periods, and KLayout reads the GDS with ``bvh_encoder``
-as its only top cell. ``make views-fault`` plants one fault in each kind of
-view and requires each check to fail.
+as its only top cell and its geometry within 0.05 um of the outline. Cell
+labels are texts and are not counted, since one cell's label lies 63 nm
+below the outline in R8. ``make views-fault`` plants one fault in each kind
+of view and requires each check to fail.
 
-At 3 threads the steps of A0 took 205 seconds in all, the read-back of the
-logical netlist with its three SPEF files 81 seconds of it. ``make views``
-with the B0 target pointed at the A0 database built both sets in 6 minutes
-41 seconds. B0's own views are not built yet.
+In the CI run on a clean clone of commit 0865f6a, ``make views`` built and
+read back the views of A0 (R8) and B0 (round E5) in 392 seconds at 3
+threads.
