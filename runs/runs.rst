@@ -37,9 +37,13 @@ L1      routed       2       0.6       0         12.1                 0       21
 L2      routed       2       2.5       0         13.7                 0       20,728 um2   leaf_unit
 L3      routed       2       2.5       0         13.0                 0       20,932 um2   leaf_unit
 L4      routed       2       3.8       0         13.8                 0       20,918 um2   leaf_unit
-R6      signed off   2       8.1       0         11.9      7 edges    0       20,873 um2   leaf_unit
+R6      signed off   2       8.1       0         11.9      5 edges    0       20,873 um2   leaf_unit
 E4      ECO round 1  2       7.5       0         13.4                 0       20,878 um2   leaf_unit
 B2      B0 signed    2       7.5       0         12.1                 0       20,878 um2   leaf_unit
+R7      routed       2       13.4      0         4.1       0          0       21,126 um2   release_1_2
+R8      signed off   2       10.9      0         8.8       1 edge     0       21,239 um2   release_1_2
+E5      ECO round 1  2       9.8       0         10.3                 0       21,240 um2   release_1_2
+B3      B0 signed    2       11.2      0         8.8                  0       21,240 um2   release_1_2
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
 Runs E0 to E3 are timed at the B0 period of 666.6 ps, E0 on the routed
@@ -49,10 +53,21 @@ whole B0 sign-off run of E3's layout. Their WNS and hold are
 the sign-off command's slack check. The syntheses that set ``LANES`` are in
 the record synthesis_size.
 
+Overflow is the router's count after the first global route. The run
+records before release 1.2 read it from the report of the stage's last
+incremental route, which gave R6 seven edges (design review, RV-5), and
+R6's row now gives its first route, rebuilt from commit 770ca20.
+
 Runs L1 to L4 and R6 are the RTL with the single-scan leaf unit, each
 layout after one RTL change at the cause of the paths that the B0 round
 left. Their WNS and hold up to L4 are the route gate's, in the router's
 timer, which reads a few ps worse than the sign-off command. E4 is ECO
 round 1 on R6, in the router's timer at 666.6 ps, and B2 the whole B0
-sign-off run of E4's layout. Overflow was counted for R6 alone, and its
-seven edges carry eight tracks over the reserve.
+sign-off run of E4's layout. Overflow was counted for R6 alone among
+these.
+
+R7 and R8 are release 1.2. R7 holds every unit in its tile by placement
+regions, and its WNS and hold are the sign-off command's slack check. Its
+B0 round missed by 7.5 ps, so it was not released. R8 keeps release 1.1's
+floorplan, E5 is ECO round 1 on R8 in the router's timer at 666.6 ps, and
+B3 the B0 sign-off of E5 (run record: closure and sign-off of release 1.2).
