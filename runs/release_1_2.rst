@@ -3,9 +3,9 @@
 .. Closure and sign-off of release 1.2
 .. ===========================================================================
 
-=============================================
+===============================================
 Run record: closure and sign-off of release 1.2
-=============================================
+===============================================
 
 1. Scope
 ========
