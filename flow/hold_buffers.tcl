@@ -1,6 +1,6 @@
 # ============================================================================
 # hold_buffers.tcl
-# Hold buffers of a layout counted by class
+# Hold buffers counted by class, with their area
 # ============================================================================
 
 # Hold repair names its buffers hold<N>. A buffer has one input, so the hold
@@ -29,7 +29,8 @@
 # Most SRAM inputs hang on an inverter behind a register's QN, and repair
 # puts the buffers in front of that inverter, so class 3 looks through one.
 # The classes must add up to the hold buffers found, and a database without
-# hold buffers is an error.
+# hold buffers is an error. Area is each cell's outline, and class 3 is also
+# counted by the SRAM that its sinks reach.
 
 set input_db $::env(INPUT_DB)
 set stage_dir $::env(STAGE_DIR)
@@ -47,6 +48,10 @@ proc sram {inst} { [$inst getMaster] isBlock }
 proc oai22 {inst} { regexp {^OAI22} [master_name $inst] }
 proc cell_kind {master} { regsub {x\d+(p\d+)?f?$} [regsub {_ASAP7_75t_\w+$} $master {}] {} }
 proc pin_name {iterm} { [$iterm getMTerm] getName }
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
 
 proc signal_loads {net} {
     if {$net eq "NULL"} { return {} }
@@ -109,14 +114,22 @@ proc drives_pin {inst test pin} {
 # Hold buffers
 set hold_buffers 0
 set logic_cells 0
+set logic_area 0.0
+set hold_area 0.0
+set hold_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} { incr logic_cells }
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+        incr logic_cells
+        set logic_area [expr {$logic_area + [cell_area $inst]}]
+    }
     if {![hold_buffer $inst]} continue
     if {![regexp {^(BUF|HB)} [$master getName]]} {
         error "hold_buffers: [$inst getName] is a [$master getName], not a buffer"
     }
     incr hold_buffers
+    set hold_area [expr {$hold_area + [cell_area $inst]}]
+    dict incr hold_masters [$master getName]
 }
 if {!$hold_buffers} {
     error "hold_buffers: no hold buffers (instances hold<N>) in $input_db"
@@ -133,7 +146,9 @@ set class_names {
     7 "other"
 }
 set buffers {}
+set areas {}
 set chains {}
+set srams {}
 set sources {}
 set through {}
 foreach head [$block getInsts] {
@@ -157,11 +172,13 @@ foreach head [$block getInsts] {
 
     # Buffers and sinks
     set size 0
+    set area 0.0
     set sinks {}
     set queue [list $head]
     while {[llength $queue]} {
         set queue [lassign $queue buffer]
         incr size
+        set area [expr {$area + [cell_area $buffer]}]
         set net [output_net $buffer]
         foreach load [signal_loads $net] {
             if {[hold_buffer [$load getInst]]} {
@@ -176,13 +193,22 @@ foreach head [$block getInsts] {
     set scan_link 0
     set sram_pin 0
     set sram_behind 0
+    set sram_names {}
     set d_pin 0
     set oai22_before_d 0
     foreach sink $sinks {
         set inst [$sink getInst]
         if {[reaches_scan_input $sink]} { set scan_link 1 }
-        if {[sram $inst]} { set sram_pin 1 }
-        if {[buffer_or_inverter $inst] && [drives_pin $inst sram *]} { set sram_behind 1 }
+        if {[sram $inst]} {
+            set sram_pin 1
+            lappend sram_names [$inst getName]
+        }
+        if {[buffer_or_inverter $inst] && [drives_pin $inst sram *]} {
+            set sram_behind 1
+            foreach load [signal_loads [output_net $inst]] {
+                if {[sram [$load getInst]]} { lappend sram_names [[$load getInst] getName] }
+            }
+        }
         if {[flop $inst] && [pin_name $sink] eq "D"} { set d_pin 1 }
         if {[oai22 $inst] && [drives_pin $inst flop D]} { set oai22_before_d 1 }
     }
@@ -198,6 +224,7 @@ foreach head [$block getInsts] {
     } elseif {$sram_pin || $sram_behind} {
         set class 3
         if {!$sram_pin} { dict incr through 3 $size }
+        dict incr srams [lindex [lsort $sram_names] 0] $size
     } elseif {$source ne "NULL" && [buffer_or_inverter $source] && $d_pin} {
         set class 4
     } elseif {($source ne "NULL" && [oai22 $source] && $d_pin) || $oai22_before_d} {
@@ -209,6 +236,7 @@ foreach head [$block getInsts] {
         set source_master [cell_kind $source_master]
     }
     dict incr buffers $class $size
+    dict set areas $class [expr {([dict exists $areas $class] ? [dict get $areas $class] : 0.0) + $area}]
     dict incr chains $class
     set previous [expr {[dict exists $sources $class $source_master] ? [dict get $sources $class $source_master] : 0}]
     dict set sources $class $source_master [expr {$previous + $size}]
@@ -229,21 +257,38 @@ proc commonest {counts limit} {
     join [lmap pair [lrange $pairs 0 [expr {$limit - 1}]] { format "%s %d" {*}$pair }] ", "
 }
 
+set area_sum [tcl::mathop::+ 0.0 {*}[dict values $areas]]
+if {abs($area_sum - $hold_area) > 0.01} {
+    error [format "hold_buffers: the classes hold %.2f um2 against %.2f um2 of hold buffers" $area_sum $hold_area]
+}
+
 set report [open $stage_dir/hold_buffers.rpt w]
 puts $report "Hold buffers of $input_db"
 puts $report [format "%d hold buffers, %.1f%% of %d logic cells (standard cells without fill, decap and taps)" \
     $hold_buffers [expr {100.0 * $hold_buffers / $logic_cells}] $logic_cells]
-puts $report "\nBuffers, share of the hold buffers and chains by class"
+puts $report [format "%.1f um2 of hold buffers, %.1f%% of %.1f um2 of logic cells" \
+    $hold_area [expr {100.0 * $hold_area / $logic_area}] $logic_area]
+puts $report "\nBuffers, share of the hold buffers, area and chains by class"
 dict for {class name} $class_names {
     set count [expr {[dict exists $buffers $class] ? [dict get $buffers $class] : 0}]
+    set area [expr {[dict exists $areas $class] ? [dict get $areas $class] : 0.0}]
     set chain_count [expr {[dict exists $chains $class] ? [dict get $chains $class] : 0}]
-    puts $report [format "%d  %-26s %6d  %5.1f%%  %5d chains" $class $name $count \
-        [expr {100.0 * $count / $hold_buffers}] $chain_count]
+    puts $report [format "%d  %-26s %6d  %5.1f%%  %7.1f um2  %5d chains" $class $name $count \
+        [expr {100.0 * $count / $hold_buffers}] $area $chain_count]
 }
-puts $report [format "   %-26s %6d  %5.1f%%  %5d chains" total $sum 100.0 \
+puts $report [format "   %-26s %6d  %5.1f%%  %7.1f um2  %5d chains" total $sum 100.0 $area_sum \
     [tcl::mathop::+ {*}[dict values $chains]]]
 if {[dict exists $through 3]} {
     puts $report "Of class 3, [dict get $through 3] buffers reach the SRAM through one buffer or inverter."
+}
+
+puts $report "\nHold buffers by master"
+foreach pair [lsort -integer -decreasing -index 1 [lsort -index 0 [lmap {master count} $hold_masters { list $master $count }]]] {
+    puts $report [format "   %-26s %6d" {*}$pair]
+}
+puts $report "\nClass 3 by the SRAM that its sinks reach"
+foreach pair [lsort -integer -decreasing -index 1 [lsort -index 0 [lmap {name count} $srams { list $name $count }]]] {
+    puts $report [format "   %-50s %6d" {*}$pair]
 }
 
 puts $report "\nCommonest source masters by buffers, classes 1 to 6"
