@@ -69,10 +69,11 @@ proc sample_register_arrival {count} {
 # Joins each SRAM clock pin, through a buffer of its own beside the pin, to
 # the branch of its own tree whose arrival at the slow corner lies nearest
 # the registers' mean arrival less the offset and the buffer's delay.
-# Branches are sought among the drivers nearest the pin. The branch's driver
-# takes the root buffer's size, since the wire to the SRAM's buffer may be
-# long.
-proc attach_macro_clocks {pairs offset candidates} {
+# Branches are sought among the drivers nearest the pin, and each um from
+# the driver to the pin counts wire_cost ps against a branch, since the
+# arrival is read at the driver. The branch's driver takes the root
+# buffer's size, since the wire to the SRAM's buffer may be long.
+proc attach_macro_clocks {pairs offset candidates wire_cost} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_root_buffer]
     set target [expr {[sample_register_arrival 400] - $offset - $::macro_clock_buffer_delay}]
@@ -92,10 +93,14 @@ proc attach_macro_clocks {pairs offset candidates} {
         set best_error inf
         set best_arrival 0.0
         foreach entry [lrange [lsort -integer -index 0 $keyed] 0 [expr {$candidates - 1}]] {
-            set net [lindex $entry 1]
+            lassign $entry distance net
             set driver [$net getFirstOutput]
-            set arrival [rise_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] slow]
-            set error [expr {abs($arrival - $target)}]
+            set name [$net getName]
+            if {![info exists ::branch_arrivals($name)]} {
+                set ::branch_arrivals($name) [rise_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] slow]
+            }
+            set arrival $::branch_arrivals($name)
+            set error [expr {abs($arrival - $target) + $wire_cost * [ord::dbu_to_microns $distance]}]
             if {$error < $best_error} {
                 set best $net
                 set best_error $error

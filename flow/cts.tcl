@@ -26,13 +26,19 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[hook_clock_tree_options $clock_skew_limit]
 set_propagated_clock [all_clocks]
 
+# Arrivals with wires
+# Without parasitics the tree's wires count nothing, and the SRAM branches
+# were chosen against a mean arrival 120 ps short of the routed one.
+estimate_parasitics -placement
+
 # Scan order by clock leaf
-reorder_scan_chains $scan_chains
+reorder_scan_chains $scan_chains $scan_window
 
 # Early macro branches
 # An SRAM clocked early meets its 50 ps input hold with fewer buffers, and
-# its read data, which is the longer path, gains the same time.
-attach_macro_clocks $macro_clocks $macro_clock_offset $macro_clock_candidates
+# its read data gains the same time. In R10 its write inputs kept 162 ps
+# of setup at SS and its read paths 350 ps.
+attach_macro_clocks $macro_clocks $macro_clock_offset $macro_clock_candidates $macro_clock_wire_cost
 join_tile_groups
 detailed_placement
 

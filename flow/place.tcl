@@ -11,7 +11,7 @@ source $flow_dir/scan.tcl
 # Global placement
 # SLVT stays out of buffering and sizing for slew and load, and is kept for
 # the late paths that timing repair finds.
-set_dont_use $repair_only
+set_dont_use [concat $repair_only $delay_cells]
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Tile regions
@@ -48,7 +48,7 @@ report_stage repair_design
 # Timing repair
 # Freeing SLVT frees its barred cells too, so the bar is set again.
 unset_dont_use $repair_only
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $delay_cells]
 repair_timing -setup -repair_tns 100
 join_tile_groups
 detailed_placement

@@ -217,10 +217,15 @@ proc remove_unloaded_buffers {} {
 
 # Reorders each chain after the clock tree is built, so that flops on one
 # clock leaf follow each other. A scan path between flops of one leaf has
-# almost no skew and needs no hold buffer. Leaves keep the order in which
-# the stitch by location first reached them, and the first and last flop of
-# each chain, next to its scan pins, stay in place.
-proc reorder_scan_chains {chains} {
+# almost no skew and needs no hold buffer. Between leaves, a link whose
+# capture flop is clocked no later than its launch flop needs none either.
+# Leaves are taken in windows of the given count, in the order in which the
+# stitch by location first reached them, and each window runs from its
+# latest leaf to its earliest at the fast corner. A window stays local, so
+# the chain's wire grows little, and only the link into the next window can
+# rise. The first and last flop of each chain, next to its scan pins, stay
+# in place.
+proc reorder_scan_chains {chains window} {
     set block [ord::get_db_block]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set flops {}
@@ -235,7 +240,18 @@ proc reorder_scan_chains {chains} {
         foreach flop [lrange $flops 1 end-1] {
             dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
         }
-        set order [concat [lindex $flops 0] {*}[dict values $leaves] [lindex $flops end]]
+        set names [dict keys $leaves]
+        set sorted {}
+        for {set first 0} {$first < [llength $names]} {incr first $window} {
+            set keyed [lmap name [lrange $names $first [expr {$first + $window - 1}]] {
+                set pin "[[lindex [dict get $leaves $name] 0] getName]/CLK"
+                list [rise_arrival $pin fast] $name
+            }]
+            foreach entry [lsort -real -decreasing -index 0 $keyed] {
+                lappend sorted {*}[dict get $leaves [lindex $entry 1]]
+            }
+        }
+        set order [concat [lindex $flops 0] $sorted [lindex $flops end]]
 
         set breaks 0
         for {set index 1} {$index < [llength $order]} {incr index} {

@@ -15,8 +15,20 @@ set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_256x2
 # LVT is the default flavour. SLVT is kept for timing repair alone, and RVT
 # is read for the clock gate cell that the RTL instantiates.
 set flavours      {LVT SLVT RVT}
-set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *_R}
 set repair_only   {*_SL}
+
+# Cells left out
+# The fractional drives (x1p*, xp*) are weak logic gates that slow routed
+# nets and crowd pins, as in synthesis. The delay cells HB1xp67 to HB4xp67
+# share their drive but not their purpose. They stay out of placement's
+# repair and serve hold repair from the clock tree on, where one HB4xp67
+# gives 28.6 ps at FF for 0.102 um2 against 11.0 ps for 0.073 um2 of a
+# BUFx2. DFFHQx4, the latches and the other flop kinds have no scan twin or
+# no use here, and SDF and ICG cells come only from the netlist.
+set weak_gates    {*x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* HAxp*_ASAP7* MAJIxp*_ASAP7*
+                   NAND*xp*_ASAP7* NOR*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7*}
+set delay_cells   {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+set dont_use      [concat $weak_gates {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *_R}]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -105,6 +117,7 @@ set place_density    0.60
 set slew_margin      10
 set scan_chains      16
 set scan_band        10.0
+set scan_window      8
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -112,9 +125,10 @@ set scan_band        10.0
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_limit   25
-set macro_clock_offset 40
+set macro_clock_offset 100
 set macro_clock_buffer_delay 15
-set macro_clock_candidates 40
+set macro_clock_candidates 400
+set macro_clock_wire_cost 0.05
 set hold_margin        10
 
 # Setup slack that routing's repair keeps in hand at A0, for the B0 rounds,
