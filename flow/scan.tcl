@@ -215,16 +215,34 @@ proc remove_unloaded_buffers {} {
     puts "scan: $removed unloaded buffers and inverters removed"
 }
 
+# The nets of the clock tree above a leaf net, from the root down, through
+# buffers and clock gates.
+proc clock_ancestors {net} {
+    set path {}
+    while {$net ne "NULL" && [llength $path] < 64} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input [$cell findITerm [expr {[$cell findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+        if {$net ne "NULL"} { set path [linsert $path 0 [$net getName]] }
+    }
+    return $path
+}
+
 # Reorders each chain after the clock tree is built, so that flops on one
 # clock leaf follow each other. A scan path between flops of one leaf has
-# almost no skew and needs no hold buffer. Between leaves, a link whose
-# capture flop is clocked no later than its launch flop needs none either.
+# almost no skew and needs no hold buffer. Between leaves, the clock paths
+# part below their last common net, and the timer's early and late derates
+# on the parted paths, 5% of each, can outweigh the clock-to-output time.
 # Leaves are taken in windows of the given count, in the order in which the
-# stitch by location first reached them, and each window runs from its
-# latest leaf to its earliest at the fast corner. A window stays local, so
-# the chain's wire grows little, and only the link into the next window can
-# rise. The first and last flop of each chain, next to its scan pins, stay
-# in place.
+# stitch by location first reached them. Within a window, leaves that share
+# a parent net follow each other, parents in the order of their own paths
+# from the root, and siblings run from the latest to the earliest arrival at
+# the fast corner. A window stays local, so the chain's wire grows little.
+# The first and last flop of each chain, next to its scan pins, stay in
+# place.
 proc reorder_scan_chains {chains window} {
     set block [ord::get_db_block]
     for {set chain 0} {$chain < $chains} {incr chain} {
@@ -244,11 +262,13 @@ proc reorder_scan_chains {chains window} {
         set sorted {}
         for {set first 0} {$first < [llength $names]} {incr first $window} {
             set keyed [lmap name [lrange $names $first [expr {$first + $window - 1}]] {
-                set pin "[[lindex [dict get $leaves $name] 0] getName]/CLK"
-                list [rise_arrival $pin fast] $name
+                set flop [lindex [dict get $leaves $name] 0]
+                set parents [join [clock_ancestors [[$flop findITerm CLK] getNet]] /]
+                list [rise_arrival "[$flop getName]/CLK" fast] $parents $name
             }]
-            foreach entry [lsort -real -decreasing -index 0 $keyed] {
-                lappend sorted {*}[dict get $leaves [lindex $entry 1]]
+            set keyed [lsort -index 1 [lsort -real -decreasing -index 0 $keyed]]
+            foreach entry $keyed {
+                lappend sorted {*}[dict get $leaves [lindex $entry 2]]
             }
         }
         set order [concat [lindex $flops 0] $sorted [lindex $flops end]]
