@@ -66,47 +66,71 @@ proc sample_register_arrival {count} {
     return [expr {$sum / $taken}]
 }
 
+# The branch of a tree, among the drivers nearest a point, whose arrival at
+# the slow corner lies nearest the aim. Each um from the driver to the point
+# counts wire_cost ps against a branch, since the arrival is read at the
+# driver. Returns the net and its arrival.
+proc nearest_branch {root x y aim candidates wire_cost} {
+    set keyed {}
+    foreach entry [lrange [tree_nets $root] 1 end] {
+        lassign $entry net depth location
+        lassign $location net_x net_y
+        lappend keyed [list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net]
+    }
+    set best $root
+    set best_error inf
+    set best_arrival 0.0
+    foreach entry [lrange [lsort -integer -index 0 $keyed] 0 [expr {$candidates - 1}]] {
+        lassign $entry distance net
+        set name [$net getName]
+        if {![info exists ::branch_arrivals($name)]} {
+            set driver [$net getFirstOutput]
+            set ::branch_arrivals($name) [rise_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] slow]
+        }
+        set arrival $::branch_arrivals($name)
+        set error [expr {abs($arrival - $aim) + $wire_cost * [ord::dbu_to_microns $distance]}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_arrival $arrival
+        }
+    }
+    list $best $best_arrival
+}
+
+# The branch's driver takes the root buffer's size, since the wire to the
+# SRAM's buffer may be long.
+proc size_branch_driver {net} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} return
+    set driver [$output getInst]
+    set name [[$driver getMaster] getName]
+    if {[string match BUF* $name] && $name ne $::clock_root_buffer} {
+        $driver swapMaster [[ord::get_db] findMaster $::clock_root_buffer]
+    }
+}
+
 # Joins each SRAM clock pin, through a buffer of its own beside the pin, to
 # the branch of its own tree whose arrival at the slow corner lies nearest
-# the registers' mean arrival less the offset and the buffer's delay.
-# Branches are sought among the drivers nearest the pin, and each um from
-# the driver to the pin counts wire_cost ps against a branch, since the
-# arrival is read at the driver. The branch's driver takes the root
-# buffer's size, since the wire to the SRAM's buffer may be long.
-proc attach_macro_clocks {pairs offset candidates wire_cost} {
+# the registers' mean arrival less the offset and the buffer's delay. The
+# wire to the buffer and the load on the branch then add delay that the
+# branch's own arrival does not show, so the arrival at each SRAM pin is
+# measured on estimated wires, and an SRAM that misses its aim by more than
+# the tolerance moves to the branch that makes up the miss. This repeats for
+# the given number of passes.
+proc attach_macro_clocks {pairs offset candidates wire_cost passes tolerance} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_root_buffer]
-    set target [expr {[sample_register_arrival 400] - $offset - $::macro_clock_buffer_delay}]
-    puts [format "clock: SRAM clock branch target %.1f ps" $target]
+    set pin_aim [expr {[sample_register_arrival 400] - $offset}]
+    set target [expr {$pin_aim - $::macro_clock_buffer_delay}]
+    puts [format "clock: SRAM clock pin aim %.1f ps, first branch target %.1f ps" $pin_aim $target]
+    set attached {}
     set index 0
     foreach pair $pairs {
         lassign $pair inst root
         set pin [$inst findITerm clk]
         lassign [$pin getAvgXY] -> pin_x pin_y
-        set keyed {}
-        foreach entry [lrange [tree_nets $root] 1 end] {
-            lassign $entry net depth location
-            lassign $location x y
-            lappend keyed [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
-        }
-        set best $root
-        set best_error inf
-        set best_arrival 0.0
-        foreach entry [lrange [lsort -integer -index 0 $keyed] 0 [expr {$candidates - 1}]] {
-            lassign $entry distance net
-            set driver [$net getFirstOutput]
-            set name [$net getName]
-            if {![info exists ::branch_arrivals($name)]} {
-                set ::branch_arrivals($name) [rise_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] slow]
-            }
-            set arrival $::branch_arrivals($name)
-            set error [expr {abs($arrival - $target) + $wire_cost * [ord::dbu_to_microns $distance]}]
-            if {$error < $best_error} {
-                set best $net
-                set best_error $error
-                set best_arrival $arrival
-            }
-        }
+        lassign [nearest_branch $root $pin_x $pin_y $target $candidates $wire_cost] best best_arrival
 
         # Buffer beside the pin, outside the macro's halo on its pin side
         set gap [ord::microns_to_dbu [expr {$::macro_halo + 1.0}]]
@@ -124,17 +148,48 @@ proc attach_macro_clocks {pairs offset candidates wire_cost} {
         [$buffer findITerm Y] connect $net
         $pin connect $net
         [$buffer findITerm A] connect $best
-
-        set output [$best getFirstOutput]
-        if {$output ne "NULL"} {
-            set driver [$output getInst]
-            set driver_master [[$driver getMaster] getName]
-            if {[string match BUF* $driver_master] && $driver_master ne $::clock_root_buffer} {
-                $driver swapMaster $master
-            }
-        }
+        size_branch_driver $best
         puts [format "clock: %s joins %s at %.1f ps through clock_sram_buffer_%d" [$inst getName] [$best getName] $best_arrival $index]
+        lappend attached [list $inst $root $buffer $best_arrival]
         incr index
+    }
+
+    # Passes on measured arrivals
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -placement
+        array unset ::branch_arrivals
+        set moved 0
+        set next {}
+        foreach record $attached {
+            lassign $record inst root buffer branch_arrival
+            set arrival [rise_arrival "[$inst getName]/clk" slow]
+            set miss [expr {$arrival - $pin_aim}]
+            if {abs($miss) > $tolerance} {
+                set input [$buffer findITerm A]
+                lassign [$input getAvgXY] -> buffer_x buffer_y
+                set aim [expr {$branch_arrival - $miss}]
+                lassign [nearest_branch $root $buffer_x $buffer_y $aim $candidates $wire_cost] best best_arrival
+                if {$best ne [$input getNet]} {
+                    $input disconnect
+                    $input connect $best
+                    size_branch_driver $best
+                    set branch_arrival $best_arrival
+                    incr moved
+                }
+                puts [format "clock: pass %d, %s at %.1f ps, %+.1f ps from its aim, joins %s at %.1f ps" \
+                    $pass [$inst getName] $arrival $miss [$best getName] $best_arrival]
+            }
+            lappend next [list $inst $root $buffer $branch_arrival]
+        }
+        set attached $next
+        puts "clock: pass $pass moved $moved SRAM clock buffers"
+        if {!$moved} break
+    }
+    estimate_parasitics -placement
+    foreach record $attached {
+        set inst [lindex $record 0]
+        puts [format "clock: %s clock pin at %.1f ps against the aim of %.1f ps" [$inst getName] \
+            [rise_arrival "[$inst getName]/clk" slow] $pin_aim]
     }
 }
 

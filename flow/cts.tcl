@@ -38,7 +38,8 @@ reorder_scan_chains $scan_chains $scan_window
 # An SRAM clocked early meets its 50 ps input hold with fewer buffers, and
 # its read data gains the same time. In R10 its write inputs kept 162 ps
 # of setup at SS and its read paths 350 ps.
-attach_macro_clocks $macro_clocks $macro_clock_offset $macro_clock_candidates $macro_clock_wire_cost
+attach_macro_clocks $macro_clocks $macro_clock_offset $macro_clock_candidates $macro_clock_wire_cost \
+    $macro_clock_passes $macro_clock_tolerance
 join_tile_groups
 detailed_placement
 

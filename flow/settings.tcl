@@ -129,6 +129,8 @@ set macro_clock_offset 100
 set macro_clock_buffer_delay 15
 set macro_clock_candidates 400
 set macro_clock_wire_cost 0.05
+set macro_clock_passes 3
+set macro_clock_tolerance 8
 set hold_margin        10
 
 # Setup slack that routing's repair keeps in hand at A0, for the B0 rounds,
