@@ -74,6 +74,7 @@ proc nearest_branch {root x y aim candidates wire_cost} {
     set keyed {}
     foreach entry [lrange [tree_nets $root] 1 end] {
         lassign $entry net depth location
+        if {[string match clock_sram_* [$net getName]]} continue
         lassign $location net_x net_y
         lappend keyed [list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net]
     }
@@ -98,31 +99,33 @@ proc nearest_branch {root x y aim candidates wire_cost} {
     list $best $best_arrival
 }
 
-# The branch's driver takes the root buffer's size, since the wire to the
-# SRAM's buffer may be long.
-proc size_branch_driver {net} {
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} return
-    set driver [$output getInst]
-    set name [[$driver getMaster] getName]
-    if {[string match BUF* $name] && $name ne $::clock_root_buffer} {
-        $driver swapMaster [[ord::get_db] findMaster $::clock_root_buffer]
-    }
+# Moves a feed buffer onto a branch, beside the branch's driver, so that
+# the branch carries one small pin more and its registers keep their
+# arrival.
+proc feed_from_branch {feed net} {
+    set input [$feed findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
 }
 
-# Joins each SRAM clock pin, through a buffer of its own beside the pin, to
-# the branch of its own tree whose arrival at the slow corner lies nearest
-# the registers' mean arrival less the offset and the buffer's delay. The
-# wire to the buffer and the load on the branch then add delay that the
-# branch's own arrival does not show, so the arrival at each SRAM pin is
-# measured on estimated wires, and an SRAM that misses its aim by more than
-# the tolerance moves to the branch that makes up the miss. This repeats for
-# the given number of passes.
+# Joins each SRAM clock pin, through a buffer of its own beside the pin and
+# a feed buffer beside the branch's driver, to the branch of its own tree
+# whose arrival at the slow corner lies nearest the registers' mean arrival
+# less the offset and the two buffers' delay. The feed buffer drives the
+# long wire, which would otherwise load the branch and delay its registers.
+# The wire and the buffers add delay that the branch's own arrival does not
+# show, so the arrival at each SRAM pin is measured on estimated wires, and
+# an SRAM that misses its aim by more than the tolerance moves to the branch
+# that makes up the miss. This repeats for the given number of passes.
 proc attach_macro_clocks {pairs offset candidates wire_cost passes tolerance} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_root_buffer]
     set pin_aim [expr {[sample_register_arrival 400] - $offset}]
-    set target [expr {$pin_aim - $::macro_clock_buffer_delay}]
+    set target [expr {$pin_aim - 2 * $::macro_clock_buffer_delay}]
     puts [format "clock: SRAM clock pin aim %.1f ps, first branch target %.1f ps" $pin_aim $target]
     set attached {}
     set index 0
@@ -147,10 +150,15 @@ proc attach_macro_clocks {pairs offset candidates wire_cost passes tolerance} {
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         $pin connect $net
-        [$buffer findITerm A] connect $best
-        size_branch_driver $best
-        puts [format "clock: %s joins %s at %.1f ps through clock_sram_buffer_%d" [$inst getName] [$best getName] $best_arrival $index]
-        lappend attached [list $inst $root $buffer $best_arrival]
+        set feed [odb::dbInst_create $block $master clock_sram_feed_$index]
+        set feed_net [odb::dbNet_create $block clock_sram_feed_$index]
+        $feed_net setSigType CLOCK
+        [$feed findITerm Y] connect $feed_net
+        [$buffer findITerm A] connect $feed_net
+        feed_from_branch $feed $best
+        puts [format "clock: %s joins %s at %.1f ps through clock_sram_feed_%d and clock_sram_buffer_%d" \
+            [$inst getName] [$best getName] $best_arrival $index $index]
+        lappend attached [list $inst $root $feed $best_arrival]
         incr index
     }
 
@@ -161,25 +169,22 @@ proc attach_macro_clocks {pairs offset candidates wire_cost passes tolerance} {
         set moved 0
         set next {}
         foreach record $attached {
-            lassign $record inst root buffer branch_arrival
+            lassign $record inst root feed branch_arrival
             set arrival [rise_arrival "[$inst getName]/clk" slow]
             set miss [expr {$arrival - $pin_aim}]
             if {abs($miss) > $tolerance} {
-                set input [$buffer findITerm A]
-                lassign [$input getAvgXY] -> buffer_x buffer_y
+                lassign [[$inst findITerm clk] getAvgXY] -> pin_x pin_y
                 set aim [expr {$branch_arrival - $miss}]
-                lassign [nearest_branch $root $buffer_x $buffer_y $aim $candidates $wire_cost] best best_arrival
-                if {$best ne [$input getNet]} {
-                    $input disconnect
-                    $input connect $best
-                    size_branch_driver $best
+                lassign [nearest_branch $root $pin_x $pin_y $aim $candidates $wire_cost] best best_arrival
+                if {$best ne [[$feed findITerm A] getNet]} {
+                    feed_from_branch $feed $best
                     set branch_arrival $best_arrival
                     incr moved
                 }
                 puts [format "clock: pass %d, %s at %.1f ps, %+.1f ps from its aim, joins %s at %.1f ps" \
                     $pass [$inst getName] $arrival $miss [$best getName] $best_arrival]
             }
-            lappend next [list $inst $root $buffer $branch_arrival]
+            lappend next [list $inst $root $feed $branch_arrival]
         }
         set attached $next
         puts "clock: pass $pass moved $moved SRAM clock buffers"
