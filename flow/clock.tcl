@@ -151,7 +151,7 @@ proc attach_macro_clocks {pairs offset candidates wire_cost passes tolerance} {
         [$buffer findITerm Y] connect $net
         $pin connect $net
         set feed [odb::dbInst_create $block $master clock_sram_feed_$index]
-        set feed_net [odb::dbNet_create $block clock_sram_feed_$index]
+        set feed_net [odb::dbNet_create $block clock_sram_branch_$index]
         $feed_net setSigType CLOCK
         [$feed findITerm Y] connect $feed_net
         [$buffer findITerm A] connect $feed_net
