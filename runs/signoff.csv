@@ -7,21 +7,21 @@ bvh_encoder,bench_lanes,2
 bvh_encoder,bench_one_triangle_block_end_cycles,90
 bvh_encoder,bench_unshared_input_beats_per_cycle,0.5549
 bvh_encoder,bench_unshared_lane_beats_per_cycle,0.2775
-bvh_encoder,cell_area_um2,20932
+bvh_encoder,cell_area_um2,20487.8
 bvh_encoder,core_area_um2,80919.6
 bvh_encoder,die_area_um2,80919.6
 bvh_encoder,excepted_endpoints,200
 bvh_encoder,exceptions,14
-bvh_encoder,hold_slack_ns,0.010688
+bvh_encoder,hold_slack_ns,0.01267
 bvh_encoder,lane_beats_per_cycle,0.2941
 bvh_encoder,max_delays_ns,10.6944
 bvh_encoder,period_ns,0.6944
-bvh_encoder,power_mw,101.67
-bvh_encoder,setup_slack_ns,0.011199
+bvh_encoder,power_mw,100.537
+bvh_encoder,setup_slack_ns,0.018868
 bvh_encoder,synth_cells,110406
 bvh_encoder,timed_endpoints,129190
 bvh_encoder,unshared_lane_beats_per_cycle,0.2775
-bvh_encoder,wire_length_um,1.17228e+06
+bvh_encoder,wire_length_um,1.18523e+06
 bvh_encoder_b0,bench_backpressure_recovered_beats_per_cycle,0.5806
 bvh_encoder_b0,bench_backpressure_reference_beats_per_cycle,0.5806
 bvh_encoder_b0,bench_cycles,12089
@@ -30,19 +30,19 @@ bvh_encoder_b0,bench_lanes,2
 bvh_encoder_b0,bench_one_triangle_block_end_cycles,90
 bvh_encoder_b0,bench_unshared_input_beats_per_cycle,0.5549
 bvh_encoder_b0,bench_unshared_lane_beats_per_cycle,0.2775
-bvh_encoder_b0,cell_area_um2,20933.6
+bvh_encoder_b0,cell_area_um2,20490.3
 bvh_encoder_b0,core_area_um2,80919.6
 bvh_encoder_b0,die_area_um2,80919.6
 bvh_encoder_b0,excepted_endpoints,200
 bvh_encoder_b0,exceptions,14
-bvh_encoder_b0,hold_slack_ns,0.010688
+bvh_encoder_b0,hold_slack_ns,0.01267
 bvh_encoder_b0,lane_beats_per_cycle,0.29215
 bvh_encoder_b0,max_delays_ns,10.6666
 bvh_encoder_b0,period_ns,0.6666
-bvh_encoder_b0,power_mw,104.454
-bvh_encoder_b0,round_area_growth,1.00008
-bvh_encoder_b0,round_changed_share,0.00403115
-bvh_encoder_b0,setup_slack_ns,0.010513
+bvh_encoder_b0,power_mw,103.282
+bvh_encoder_b0,round_area_growth,1.00012
+bvh_encoder_b0,round_changed_share,0.00383584
+bvh_encoder_b0,setup_slack_ns,0.008641
 bvh_encoder_b0,synth_cells,110406
 bvh_encoder_b0,timed_endpoints,129190
-bvh_encoder_b0,wire_length_um,1.17232e+06
+bvh_encoder_b0,wire_length_um,1.18526e+06
