@@ -16,7 +16,8 @@ A second read of the plan added four cases (R2-1 to R2-4), and a read of
 the plan's revision after the first full pass added DR-14 to DR-17. Every
 finding was accepted, and the fix stands in the specification. No
 requirement was eased. Section 3 gives the review of a proposed change of
-the leaf unit, and section 4 the review of release 1.1.
+the leaf unit, section 4 the review of release 1.1, and section 5 the
+review of release 1.2.
 
 2. Findings
 ===========
@@ -366,3 +367,83 @@ answer. The run record of release 1.2 gives the figures.
        pins leave their frozen layer and box. The staging pair was lowered
        5.4 um, since the frozen pins brought the overflow back to the
        notch's inner corner (run record of the route overflow, section 8).
+
+
+5. Review of release 1.2
+========================
+
+The review of release 1.2 asked for the hold buffers' area and power to be
+recovered at their causes and for the last overflow edge to be closed. The
+work of release 1.3 found HR-1 to HR-7. The table gives each with its
+answer and the run that covers it. The run record of release 1.3 gives the
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+   * - HR-1
+     - The bar on ``*xp*_ASAP7*`` also kept out the delay cells HB1xp67 to
+       HB4xp67, so hold repair built its delay from BUFx2 and BUFx4.
+       R10's 9,629 hold buffers took 793.2 um2.
+     - medium
+     - The bar is written out by gate kind, and the delay cells serve hold
+       repair from the clock tree on, while placement's repair leaves them
+       out. R11, and every later run.
+   * - HR-2
+     - Scan links between clock leaves took 2,656 buffers in R10. The
+       timer's derates on the parted clock paths outweigh the flops'
+       clock-to-output time wherever two leaves part high in the tree.
+     - medium
+     - Each chain orders its leaves in windows of eight, leaves under one
+       parent together and siblings by falling arrival. R12 had 1,272
+       scan-link buffers. R15 has 1,888 with the same order, and that rise
+       was not traced.
+   * - HR-3
+     - The SRAM branches were chosen before any parasitics were estimated,
+       so branches that looked 40 ps early arrived up to 10 ps late, and
+       the SRAM inputs took 2,121 hold buffers.
+     - medium
+     - The branches are chosen on estimated wires for 100 ps early, each
+       SRAM pin is measured and moved for up to three passes, and a feed
+       buffer beside the branch's driver keeps the long wire off the
+       branch. R15's SRAMs arrive 68 to 121 ps early at SS and their inputs
+       take 30 buffers.
+   * - HR-4
+     - The ``bu_data`` inputs need about 57 ps at FF behind their port
+       buffers, since the input minimum delay counts from the reference
+       register's early arrival and the capture register's late arrival
+       carries the derates with no reconvergence credit.
+     - low
+     - None beyond the delay cells, which took the class from 178.5 to
+       60.7 um2 (R15). Useful skew on the port registers was not tried:
+       the tree builder offers none on chosen registers, and the paths
+       that the port registers launch would give up the same time.
+   * - HR-5
+     - Flop-to-flop paths through one inverter under parted clock paths
+       took 1,710 buffers in R10.
+     - low
+     - None beyond the delay cells, which took the class from 136.1 to
+       104.5 um2 (R15).
+   * - HR-6
+     - R10's clock tree was 37 ps shorter than R8's at SS and its register
+       clock slew higher, with no explanation.
+     - low
+     - Traced: the tree builder filled its leaf clusters further in R10
+       (18.5 registers a leaf against 12.5) at the same register density,
+       so the tree has fewer levels and drives more registers from each
+       leaf. Trial R16 held the clusters to 12 registers, which lengthened
+       the tree by 25 ps and brought the slew from 35.9 to 26.2 ps at TT,
+       but cost 137 um2 and 0.94 mW of clock power and gave no hold
+       buffers back, so the builder's own clusters stay.
+   * - HR-7
+     - R10's first global route left one edge one track over the reserve
+       on the east pin edge of lane 0's lower treelet SRAM.
+     - low
+     - R12 to R16 leave no edge over the reserve, and the pending row is
+       removed. No placement or channel change was made, and the margin
+       at that pin edge was not measured.

@@ -18,10 +18,10 @@ and M9 over it belong to the chip's power grid. Two databases are handed
 over: A0 at 1.44 GHz and B0 at 1.5 GHz, which is A0 after timing ECO rounds
 (section 8).
 
-Figures in these notes come from the A0 database of run R10, release 1.2,
-at commit 3933b1a. The clock latencies and pin positions were read from it
+Figures in these notes come from the A0 database of run R15, release 1.3,
+at commit d017031. The clock latencies and pin positions were read from it
 by ``make views``, which writes every view in section 9, and the other
-figures are those of the sign-off run R10 within ``make signoff``.
+figures are those of the sign-off run R15 within ``make signoff``.
 
 2. Outline and pins
 ===================
@@ -146,18 +146,18 @@ measured drop from the feed points, and the chip's grid from its bumps to
 the M8 straps must keep within the rest. Each SRAM is counted as 2.5 mW,
 and the power run reads copies of the macros' timing views without their
 own internal and leakage power, so that no SRAM is counted twice. The table
-gives the figures of the sign-off run R10, at TT.
+gives the figures of the sign-off run R15, at TT.
 
 ============================ ============ ============
 Figure                       VDD          VSS
 ============================ ============ ============
 Limit per rail               2%           2%
-Block's drop, its share      1.47%        1.42%
-Left to the chip             0.53%        0.58%
+Block's drop, its share      1.41%        1.41%
+Left to the chip             0.59%        0.59%
 ============================ ============ ============
 
-The drops are of the 0.7 V supply, 10.3 mV on VDD and 9.9 mV on VSS. The
-block draws 101.7 mW in that run, 30.6 mW of it in the 12 SRAMs.
+The drops are of the 0.7 V supply, 9.9 mV on VDD and 9.9 mV on VSS. The
+block draws 100.5 mW in that run, 30.6 mW of it in the 12 SRAMs.
 
 4. Clocks
 =========
@@ -183,7 +183,7 @@ The port budgets count from the mean clock arrival at the block's
 registers, so the chip must clock its own registers on the block's port
 paths that much after the edge at the block's clock pin. The table gives
 the latency from an ideal edge at the pin, measured by ``make views`` on
-the A0 database of R10 with one corner loaded in each session and the
+the A0 database of R15 with one corner loaded in each session and the
 parasitics extracted from the routed layout. The mean is taken over the
 registers, the earliest and latest arrivals over every clock pin with the
 5% derates, and the last column gives the Liberty models' clock-tree delay
@@ -192,25 +192,25 @@ at an ideal edge, early and late.
 ========= ====== ========== ========== ========== ==================
 Clock     Corner Mean (ps)  Earliest   Latest     Model, early/late
 ========= ====== ========== ========== ========== ==================
-core_clk  SS     411.4      351.9      465.2      370.4 / 443.0
-core_clk  TT     306.9      261.4      348.2      275.2 / 331.7
-core_clk  FF     247.0      209.6      282.7      220.7 / 269.2
-reg_clk   SS     153.1      141.1      166.2      148.6 / 158.3
-reg_clk   TT     113.7      104.7      123.7      110.2 / 117.8
-reg_clk   FF     90.9       83.2       99.6       87.6 / 94.9
+core_clk  SS     413.8      273.7      469.6      288.1 / 447.2
+core_clk  TT     308.6      205.8      347.9      216.6 / 331.3
+core_clk  FF     248.2      166.6      279.5      175.4 / 266.2
+reg_clk   SS     153.3      141.2      166.5      148.7 / 158.5
+reg_clk   TT     113.8      104.8      123.8      110.3 / 117.9
+reg_clk   FF     91.0       83.2       99.7       87.6 / 95.0
 ========= ====== ========== ========== ========== ==================
 
 The earliest ``core_clk`` pin at every corner is the clock pin of lane 1's
-treelet SRAM ``u_ram_1`` on its early branch. The latest is a register of
-the distributor's input skid at TT and FF, and lane 1's leaf unit's
-``summary_valid`` at SS. Each SRAM's arrival is given in the
-specification, section 14. Sign-off drives the clock pin through the
-``BUFx4_ASAP7_75t_R`` of the constraints and extracts the layout on its
-own, and read a mean ``core_clk`` arrival of 419.8, 312.9 and 251.7 ps at
-SS, TT and FF in R10. The port registers lie within 14.4 ps of the mean in
-that run, against 33 ps, 5% of the B0 period. The clock tree is frozen for
-B0, and B0's own latencies are given in the run record of release 1.2
-(round E6, run B4).
+triangle SRAM ``u_ram_0``, which release 1.3 clocks early on purpose. The
+models' early clock-tree delay follows those SRAM pins. The latest pin is
+lane 1's ``tri_rd_data_valid`` register at SS and TT and a register of lane
+1's egress at FF. Each SRAM's arrival is given in section 14 of the
+specification. Sign-off drives the clock pin through the
+``BUFx4_ASAP7_75t_R`` of the constraints and extracts the layout on its own,
+and read a mean ``core_clk`` arrival of 423.2, 315.5 and 253.8 ps at SS, TT and FF in R15. The port registers
+lie within 17.1 ps of the mean in that run, against 33 ps, 5% of the B0
+period. The clock tree is frozen for B0, and B0's own latencies are given in
+the run record of release 1.3 (round E7, run B5).
 
 4.3 Port budgets
 ----------------
@@ -272,7 +272,7 @@ clock gate. Both clocks shift at 100 MHz. The table gives the chains.
 =========== ============ ====================================
 Chains      Clock        Flops in each chain
 =========== ============ ====================================
-0 to 14     core_clk     1,939 or 1,940
+0 to 14     core_clk     2,031 or 2,032
 15          reg_clk      72
 =========== ============ ====================================
 
@@ -312,11 +312,11 @@ Item                 A0                     B0
 core_clk period      694.4 ps               666.6 ps
 ``bu_*`` budgets     312.5 ps               300.0 ps
 ``l2_*`` budgets     347.2 ps               333.3 ps
-Netlist and wiring   run R10                A0 with the ECO's changes
+Netlist and wiring   run R15                A0 with the ECO's changes
 ==================== ====================== ==============================
 
 B0's changed-instance count, SLVT share, clock latency and IR drop are
-given in the run record of release 1.2 (round E6, run B4).
+given in the run record of release 1.3 (round E7, run B5).
 
 9. Hand-off views
 =================
@@ -372,6 +372,6 @@ labels are texts and are not counted, since one cell's label lies 63 nm
 below the outline in R8. ``make views-fault`` plants one fault in each kind
 of view and requires each check to fail.
 
-In the CI run on a clean clone of commit 3933b1a, ``make views`` built and
-read back the views of A0 (R10) and B0 (round E6) in 348 seconds at 3
-threads.
+In the CI run on a clean clone of commit d017031, ``make views`` built and
+read back the views of A0 (R15) and B0 (round E7) in 328 seconds at
+3 threads.

@@ -880,40 +880,44 @@ project's gate check (``make gate-idle``) measures after reset and after
 traffic.
 
 The SRAM clock pins leave the tree while it is built. Each then gets a
-buffer of its own beside its pin, fed from the branch, among the 40 drivers
-of the tree nearest the pin, whose arrival in the placed tree lies nearest
-40 ps, plus the buffer's delay, before the mean arrival at the registers.
-The buffer keeps the clock slew at the SRAM pins within that of the
-registers. Only branches near the pin are taken, and the routed tree and
-its repair move the arrivals, so the aim is not met everywhere. The table
-gives each SRAM's clock arrival against the mean register arrival in the
-routed A0 database of release 1.2 (run R10), on the sign-off run's
-parasitics, in ps.
+buffer of its own beside its pin, fed through a second buffer beside the
+driver of a branch of the tree, so that the long wire between them loads
+the feed buffer and not the branch. The branch is chosen among the 400
+drivers nearest the pin, with arrivals read on estimated wires, for the
+arrival at the SRAM pin nearest 100 ps before the mean arrival at the
+registers at SS. The arrival at each SRAM pin is then measured, and an SRAM
+more than 8 ps from its aim moves to the branch that makes up the
+difference, for up to three passes. Within a lane the earliest branch is
+the root below the lane's clock gate, which bounds how early a lane's SRAMs
+can be. The table gives each SRAM's clock arrival against the mean register
+arrival in the routed A0 database of release 1.3 (run R15), on the
+sign-off run's parasitics, in ps.
 
 ================================== ========== ==========
 SRAMs                              SS         FF
 ================================== ========== ==========
-Lane 0, treelet buffer             -14.4 and  -9.3 and
-                                   -12.0      -6.8
-Lane 0, triangle buffer            +1.0 to    +0.4 to
-                                   +10.3      +9.2
-Lane 1, treelet buffer             -35.0 and  -23.6 and
-                                   -33.4      -20.2
-Lane 1, triangle buffer            -25.0 to   -16.9 to
-                                   -18.9      -10.6
-Staging FIFO                       -7.6 and   -0.1 and
-                                   +7.2       +8.3
+Lane 0, treelet buffer             -79.9 and  -45.2 and
+                                   -85.0      -49.6
+Lane 0, triangle buffer            -97.4 to   -59.2 to
+                                   -68.3      -36.3
+Lane 1, treelet buffer             -94.9 and  -59.6 and
+                                   -80.0      -49.1
+Lane 1, triangle buffer            -121.0 to  -70.1 to
+                                   -116.8     -66.6
+Staging FIFO                       -75.0 and  -40.1 and
+                                   -72.4      -39.0
 ================================== ========== ==========
 
-Lane 1's SRAMs and lane 0's treelet buffer are clocked early, as planned.
-Their inputs need less hold repair and their read data leave earlier, and
-their inputs lose that much setup. Lane 0's triangle buffer and one of the
-FIFO's SRAMs are clocked up to 10 ps late. Their inputs need that much
-more hold, which repair gives them with buffers, and their read paths lose
-that much setup. Sign-off times every SRAM path at each corner with these
-arrivals, and the worst hold path of R10 at FF ends at a write data input
-of the staging FIFO's ``u_ram_0`` with 10.6 ps of slack in the flow's
-timer.
+Every SRAM is clocked early. Lane 0's five SRAMs, lane 1's triangle
+SRAMs and the staging FIFO's pair hang on the root below their clock gate,
+the earliest branch of their tree, and lane 0's triangle SRAM ``u_ram_1``
+stays 32 ps short of the aim at SS. An SRAM clocked early meets its 50 ps
+input hold with few or no buffers, and its read data leave that much
+earlier, while its write inputs lose that much setup. In R10 the write
+inputs kept at least 162 ps of setup at SS, and the aim was set against
+that. Sign-off times every SRAM path at each corner with these arrivals,
+and in R15 hold repair put 30 buffers in front of SRAM inputs, against
+2,121 in R10 (run record of release 1.3, sections 2 and 4).
 
 The port budgets count from the mean clock arrival at the registers, and the
 registers on port paths lie within 33 ps of it, 5% of the B0 period. The
@@ -933,14 +937,18 @@ clock slew limit (run record of the routed layouts, section 4).
 ========
 
 Every flop is a scan flop. Sixteen chains are stitched by location after the
-first global placement. Chains 0 to 14 hold the ``core_clk`` flops, 1,939 or
-1,940 each, and chain 15 the 72 ``reg_clk`` flops. Each chain starts and
+first global placement. Chains 0 to 14 hold the ``core_clk`` flops, 2,031 or
+2,032 each, and chain 15 the 72 ``reg_clk`` flops. Each chain starts and
 ends on flops next to its scan pins, and no chain ends on the first stage of
 a synchronizer. Once the clock tree is built, each chain is reordered so
 that flops on one clock leaf follow each other, with its first and last flop
-in place. ``scan_en`` opens every clock gate and has a buffer tree of its
-own. Every scan flop inverts, so a chain of L flops returns its input L
-shift clocks later, inverted L times.
+in place. The leaves are taken in windows of eight in the order in which
+the stitch reached them. Within a window, leaves under one parent net of
+the tree follow each other, and siblings run from the latest clock arrival
+at FF to the earliest, so that fewer links need hold buffers. ``scan_en``
+opens every clock gate and has a buffer tree of its own. Every scan flop
+inverts, so a chain of L flops returns its input L shift clocks later,
+inverted L times.
 
 16. RTL freeze
 ==============

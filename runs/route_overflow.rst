@@ -267,3 +267,32 @@ and its setup slack at SS in sign-off's slack check was 11.2 ps against
 16.5 ps, with hold at FF 10.7 ps against 7.4 ps. R10 is release 1.2's
 layout, and the row ``global_route_overflow`` stays in ``signoff/pending``
 with its one edge. Detailed routing ended clean on both.
+
+9. The last edge closed
+=======================
+
+Release 1.3 changed hold repair, the scan order and the SRAM clock
+branches, and left the floorplan, pins and placement settings as they
+were. The table gives the router's count for the first global route of
+each of its layouts, all at eight threads.
+
+====== ========= ========================================= =========================
+Run    Commit    Change                                    First global route
+====== ========= ========================================= =========================
+R11    4f7994a   delay cells for hold repair, scan         2 edges, 2 tracks over
+                 windows, SRAM branches on estimated wires
+R12    bf586bf   scan windows grouped by clock parent      none over the reserve
+R13    78f4f94   SRAM branches moved on measured arrivals  none over the reserve
+R15    3358838   SRAM feed buffers                         none over the reserve
+====== ========= ========================================= =========================
+
+R11's two gcells, (90.63, 159.03) and (90.63, 160.17) um, lie on the same
+east pin edge of lane 0's lower treelet SRAM as R10's, each with 9
+horizontal tracks used against 8. The report names nets of the treelet
+buffer, of the input distributor and its bus stage, ``bu_data[3]``,
+buffer nets and top-level nets. R11 and R12 differ only in the scan order,
+so the edge sat at the reserve's margin. From R12 on nothing is over the
+reserve, and the row ``global_route_overflow`` is removed from
+``signoff/pending``. The usage at that pin edge below the reserve was not
+read. Detailed routing ended clean on every layout (run record of release
+1.3, section 6).
