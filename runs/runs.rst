@@ -48,6 +48,13 @@ R9      routed       2       16.5      0         7.4       3 edges    0       21
 R10     signed off   2       11.2      0         10.7      1 edge     0       20,932 um2   release_1_2
 E6      ECO round 1  2       9.2       0         13.3                 0       20,934 um2   release_1_2
 B4      B0 signed    2       10.5      0         10.7                 0       20,934 um2   release_1_2
+R11     routed       2       10.9      0         8.9       2 edges    0       20,601 um2   release_1_3
+R12     routed       2       22.0      0         8.6       0          0       20,531 um2   release_1_3
+R13     routed       2       -16.7     -0.16               0          0       20,720 um2   release_1_3
+R15     signed off   2       18.9      0         12.7      0          0       20,488 um2   release_1_3
+R16     routed       2       26.5      0         9.3       0          0       20,624 um2   release_1_3
+E7      ECO round 1  2       7.9       0         13.6                 0       20,490 um2   release_1_3
+B5      B0 signed    2       8.6       0         12.7                 0       20,490 um2   release_1_3
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
 Runs E0 to E3 are timed at the B0 period of 666.6 ps, E0 on the routed
@@ -80,3 +87,13 @@ slack check for its WNS and hold. R10 is R9 with the staging pair lowered
 5.4 um and is the release layout, E6 is ECO round 1 on R10 in the router's
 timer, and B4 the B0 sign-off of E6 (run record: closure and sign-off of
 release 1.2).
+
+R11 to R16 are release 1.3, each on release 1.2's floorplan and frozen
+pins. R11, R12 and R16 were judged by the sign-off command's slack,
+electrical, clocks and power checks alone, R13's WNS, TNS and hold are the
+route stage's in the router's timer, with hold not measured, and R15 is the release layout. R14,
+R15's layout with its SRAM feed nets named as their buffers, is not listed,
+since the power check's netlist reader refused it. R16 held the tree
+builder's clusters to 12 registers and was not committed. E7 is ECO round
+1 on R15 in the router's timer at 666.6 ps, and B5 the B0 sign-off of E7
+(run record: hold cell recovery and sign-off of release 1.3).
