@@ -382,7 +382,17 @@ this release.
 
 With ``signoff/pending`` empty, the sign-off command ran once more with
 ``--release`` on each configuration, on the same clean clone and build.
-Their verdicts had not been read at this commit.
+A0's run took 63 minutes and B0's 67, and the record check compared 25
+and 26 figures with ``runs/signoff.csv``. The verdicts were:
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS bvh_encoder: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS bvh_encoder_b0: 30 passed; not applicable: antenna,
+     rebuilt, levels, faults
 
 A CI run on a clean clone of commit d017031 with an empty home folder passed
 all 25 of its steps in 1,320 s, the hand-off views of A0 and B0 included,
