@@ -49,7 +49,7 @@ signoff-slack: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
               gate-idle check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault \
-              four-state-fault leaf-latency-fault gate-idle-fault gate-idle-collapse-fault
+              four-state-fault leaf-latency-fault gate-idle-fault gate-idle-collapse-fault gate-idle-mutants
 SIGNOFF_RECORD ?=
 
 own-checks: $(OWN_CHECKS)

@@ -44,6 +44,7 @@ step leaf-latency-fault make leaf-latency-fault
 step gate-idle make gate-idle
 step gate-idle-fault make gate-idle-fault
 step gate-idle-collapse-fault make gate-idle-collapse-fault
+step gate-idle-mutants make gate-idle-mutants
 
 # Full-size flow through detailed routing, fill and the GDS
 step flow make final gds

@@ -39,3 +39,6 @@ gate-idle-fault:
 	fi; \
 	echo "$$result ($$(( $$(date +%s) - start )) s)" | tee -a $(GATE_IDLE_DIR)/fault.log; \
 	case "$$result" in PASS*) ;; *) exit 1 ;; esac
+
+# Surviving clock gate mutants
+include tests/gate_idle/mutants.mk

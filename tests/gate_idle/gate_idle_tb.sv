@@ -1,6 +1,6 @@
 // ============================================================================
 // gate_idle_tb.sv
-// Clock gates closed at rest, collapse busy at work
+// Clock gates at rest and in shift, collapse busy
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -19,6 +19,7 @@ module gate_idle_tb;
 
   localparam int SETTLE_CYCLES  = 64;
   localparam int REST_CYCLES    = 64;
+  localparam int SHIFT_CYCLES   = 32;
   localparam int TREELETS       = 2;
   localparam int DRAIN_CYCLES   = 4000;
   localparam int ACCESS_TIMEOUT = 40;
@@ -34,6 +35,7 @@ module gate_idle_tb;
   logic         reg_clk = 1'b0;
   logic         core_rst_n = 1'b0;
   logic         reg_rst_n = 1'b0;
+  logic         scan_en = 1'b0;
 
   logic         bu_valid = 1'b0;
   logic         bu_ready;
@@ -77,7 +79,7 @@ module gate_idle_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .scan_in    (16'b0),
     .scan_out   (scan_out)
   );
@@ -87,8 +89,10 @@ module gate_idle_tb;
   // ==========================================================================
 
   // Every lane gate and the arbiter's gate close when the encoder rests with
-  // L2 ready (specification, section 14). The bench counts the rising edges
-  // behind each gate, which it reaches by the RTL's instance names.
+  // L2 ready (specification, section 14), and scan_en opens every gate
+  // whatever its enable (specification, section 15). The bench counts the
+  // rising edges behind each gate, which it reaches by the RTL's instance
+  // names.
   int unsigned errors = 0;
   int unsigned beats_in = 0;
   int unsigned beats_out = 0;
@@ -204,6 +208,35 @@ module gate_idle_tb;
                        REST_CYCLES));
       end
     end
+    $display("NOTE %s: %0d arbiter edges and %0d edges of lane 0 so far", name, arb_edges, lane_edges[0]);
+  endtask
+
+  // Edges behind each gate with scan_en at 1 over a window of rest. The
+  // window runs from one falling edge of core_clk to another, so that every
+  // rising edge in it is counted whatever the order of events in a step.
+  task automatic check_shift(input string name);
+    int unsigned arb_start;
+    int unsigned lane_start [bvh_pkg::LANES];
+    phase = name;
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    scan_en = 1'b1;
+    @(negedge core_clk);
+    arb_start = arb_edges;
+    lane_start = lane_edges;
+    repeat (SHIFT_CYCLES) @(negedge core_clk);
+    if (arb_edges - arb_start != SHIFT_CYCLES) begin
+      fail($sformatf("arbiter gate closed in shift, %0d edges in %0d cycles", arb_edges - arb_start, SHIFT_CYCLES));
+    end
+    foreach (lane_edges[lane]) begin
+      if (lane_edges[lane] - lane_start[lane] != SHIFT_CYCLES) begin
+        fail($sformatf("lane %0d gate closed in shift, %0d edges in %0d cycles", lane,
+                       lane_edges[lane] - lane_start[lane], SHIFT_CYCLES));
+      end
+    end
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    scan_en = 1'b0;
     $display("NOTE %s: %0d arbiter edges and %0d edges of lane 0 so far", name, arb_edges, lane_edges[0]);
   endtask
 
@@ -324,6 +357,8 @@ module gate_idle_tb;
                      sent_beats, beats_out, arb_edges - arb_busy_edges));
     end
     check_closed("rest after traffic");
+    check_shift("shift at rest");
+    check_closed("rest after shift");
     if (handed_over != TREELETS || handed_out != handed_over) begin
       fail($sformatf("collapse took %0d of %0d treelets and handed out %0d", handed_over, TREELETS, handed_out));
     end
@@ -332,7 +367,7 @@ module gate_idle_tb;
     $display("NOTE %0d beats in, %0d beats out", beats_in, beats_out);
     $display("NOTE collapse took %0d treelets and handed out %0d", handed_over, handed_out);
     if (errors == 0) begin
-      $display("GATE IDLE PASS: every clock gate closed at rest, collapse busy while it held work");
+      $display("GATE IDLE PASS: every clock gate closed at rest and open in shift, collapse busy while it held work");
     end else begin
       $display("GATE IDLE FAIL: %0d errors", errors);
       $error("gate idle check failed");
