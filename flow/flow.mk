@@ -89,7 +89,7 @@ $(FLOORPLAN_DIR)/floorplan.def $(FLOORPLAN_DIR)/outline.tcl: $(FLOORPLAN_DIR)/fl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_SCRIPTS := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl place.tcl report.tcl scan.tcl tiles.tcl)
+PLACE_SCRIPTS := tools/layout_hooks.tcl $(addprefix flow/,setup.tcl settings.tcl place.tcl report.tcl scan.tcl spares.tcl tiles.tcl)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
 	$(call digest,$(FLOORPLAN_DIR)/floorplan.odb $(FLOORPLAN_DIR)/outline.tcl $(PACKAGE_FILE) $(SDC_FUNC) $(PLACE_SCRIPTS),$(PNR))

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/tiles.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 # Global placement
 # SLVT stays out of buffering and sizing for slew and load, and is kept for
@@ -25,6 +26,14 @@ if {$tile_regions} {
     create_tile_regions {*}[placement_regions $tiles $outline_lanes [package_bus_taps $::env(PACKAGE_FILE) $outline_lanes]]
     global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 }
+
+# Spare groups
+# Placed on the global placement, so that the scan stitch below takes each
+# spare flop into the chain that passes it.
+source $::env(OUTLINE_FILE)
+set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y $outline_lanes]
+place_spare_groups $tiles $spare_pitch $macro_halo $spare_pin_band $spare_flavour $stage_dir/spares.rpt
+report_spare_tiles $tiles $stage_dir/spares.rpt $stage_dir/spare_tiles.rpt
 estimate_parasitics -placement
 report_stage global_place
 

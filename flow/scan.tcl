@@ -194,7 +194,7 @@ proc next_scan_flop {net} {
 }
 
 # Removes buffers and inverters that drive nothing, and then their drivers
-# if these drive nothing either.
+# if these drive nothing either. Spare cells are held by dont_touch and stay.
 proc remove_unloaded_buffers {} {
     set block [ord::get_db_block]
     set removed 0
@@ -204,6 +204,7 @@ proc remove_unloaded_buffers {} {
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
             if {![string match BUF* $master] && ![string match INV* $master]} continue
+            if {[$inst isDoNotTouch]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
             odb::dbInst_destroy $inst

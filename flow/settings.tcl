@@ -119,6 +119,13 @@ set scan_chains      16
 set scan_band        10.0
 set scan_window      8
 
+# Spare cells
+# One group per spare_pitch square of standard-cell area, clear of a band
+# of spare_pin_band around each signal pin and of the macro halos.
+set spare_pitch      15.0
+set spare_pin_band   5.0
+set spare_flavour    L
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
