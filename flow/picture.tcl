@@ -223,6 +223,15 @@ dict for {unit boxes} $units {
     add_lines {*}$place center $note_size "#c4dcae" $lines
 }
 
+# Spare groups
+# Each spare cell is highlighted, so that the groups show as marks spread
+# over the rows.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend commands [list gui::highlight_inst [$inst getName] 2]
+    }
+}
+
 # Picture
 # Wires would hide the macros, tiles and pins, so a picture leaves out the
 # supply and signal wires unless it asks for the routes.
