@@ -47,7 +47,7 @@ signoff-slack: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 # sign-off command and then the project's own checks, which it does not
 # make, then the same for the B0 ECO, and fails if any fails.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.
-OWN_CHECKS := check-floorplan check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
+OWN_CHECKS := check-floorplan check-layout-cts check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
               gate-idle check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault \
               four-state-fault leaf-latency-fault gate-idle-fault gate-idle-collapse-fault gate-idle-mutants
 SIGNOFF_RECORD ?=

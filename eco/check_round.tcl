@@ -62,8 +62,11 @@ if {![dict size $start]} { error "no logic cell in $::env(START_DEF)" }
 # Changed and moved cells
 # ----------------------------------------------------------------------------
 # Sign-off counts a cell that took a new master and moved in both figures,
-# so the share is taken over that sum.
+# so the share is taken over that sum. It counts the spares as cells too,
+# so they stay in every count here and are noted apart.
 set counts [dict create added 0 removed 0 resized 0 moved 0]
+set spares 0
+set spares_changed 0
 set start_area 0.0
 set area 0.0
 dict for {name entry} $start {
@@ -81,6 +84,10 @@ dict for {name entry} $final {
     lassign [dict get $start $name] old_master old_x old_y old_orient
     if {$master ne $old_master} { dict incr counts resized }
     if {[list $x $y $orient] ne [list $old_x $old_y $old_orient]} { dict incr counts moved }
+    if {[regexp {^spare_\d+_} $name]} {
+        incr spares
+        if {$master ne $old_master || [list $x $y $orient] ne [list $old_x $old_y $old_orient]} { incr spares_changed }
+    }
 }
 set placed [dict size $start]
 set counted [tcl::mathop::+ {*}[dict values $counts]]
@@ -89,6 +96,7 @@ set detail [format "%d of %d placed cells, %.2f%% against the limit of %.0f%% (a
     $counted $placed [expr {100 * $share}] [expr {100 * $eco_change_limit}] \
     [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved]]
 verdict changed_share [expr {$share > $eco_change_limit}] $detail
+puts "NOTE spares: $spares of the placed cells are spare cells, $spares_changed of them changed or moved"
 
 # ----------------------------------------------------------------------------
 # Added cell area

@@ -521,6 +521,272 @@ if {$stage ne "floorplan"} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The place stage writes one line for each spare it placed. Repair keeps
+# away from dont_touch cells only, and the spare flops are not dont_touch,
+# so every spare is held to its line, FIXED, with its ties, open outputs,
+# scan and clock. A spare that a metal-only ECO used is held to its master
+# and place alone. Spares are placed after global placement, so a layout
+# past the floorplan without a report or without spares fails.
+if {$stage ne "floorplan"} {
+    # Kind, master and tie value of each cell of a group
+    set spare_kinds {
+        tie_low        TIELOx1    {}
+        tie_high       TIEHIx1    {}
+        inverter_0     INVx1      low
+        inverter_1     INVx1      low
+        buffer         BUFx2      low
+        nand_0         NAND2xp5   high
+        nand_1         NAND2xp5   high
+        nor_0          NOR2xp33   low
+        nor_1          NOR2xp33   low
+        and_or         AO21x1     low
+        or_and         OA21x2     high
+        and_or_invert  AOI22xp33  high
+        xor            XOR2xp5    low
+        delay          HB2xp67    low
+        flop           SDFHx1     low
+    }
+    set spare_cells {}
+    set spare_ties {}
+    foreach {kind cell tie} $spare_kinds {
+        dict set spare_cells $kind $cell
+        dict set spare_ties $kind $tie
+    }
+    set kind_pattern "^spare_(\\d+)_([join [dict keys $spare_cells] |])\$"
+
+    # Spares in the layout
+    set layout_spares {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d+_} [$inst getName]]} { dict set layout_spares [$inst getName] $inst }
+    }
+
+    # Report
+    set spare_report [expr {[info exists ::env(SPARE_REPORT)] ? $::env(SPARE_REPORT) : ""}]
+    set listed {}
+    set faults {}
+    if {$spare_report eq "" || ![file readable $spare_report]} {
+        lappend faults "no spare report at '$spare_report', with [dict size $layout_spares] spare cells in the layout"
+    } else {
+        set file [open $spare_report]
+        set line_number 0
+        while {[gets $file line] >= 0} {
+            incr line_number
+            if {[string match #* $line] || [string trim $line] eq ""} continue
+            if {![regexp {^\s*(\d+)\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s*$} $line -> group name master x y orient]
+                    || ![regexp $kind_pattern $name -> name_group kind] || $name_group != $group} {
+                lappend faults "line $line_number unread: $line"
+                continue
+            }
+            set cell [dict get $spare_cells $kind]
+            if {![string match ${cell}_ASAP7_75t_* $master]} { lappend faults "$name listed as $master, not $cell" }
+            if {[dict exists $listed $name]} { lappend faults "$name listed twice" }
+            dict set listed $name [list $group $kind $master $x $y $orient]
+        }
+        close $file
+        if {![dict size $listed]} { lappend faults "no spare listed in $spare_report" }
+        set groups {}
+        dict for {name entry} $listed { dict lappend groups [lindex $entry 0] [lindex $entry 1] }
+        dict for {group kinds} $groups {
+            if {[lsort $kinds] ne [lsort [dict keys $spare_cells]]} { lappend faults "group $group lists [llength $kinds] cells, not one of each kind" }
+        }
+    }
+    set report_read [expr {[dict size $listed] > 0}]
+    verdict spares_report $faults "[dict size $listed] spares in [expr {$report_read ? [dict size $groups] : 0}] groups listed in $spare_report"
+
+    # Spares that a metal-only ECO used
+    set used {}
+    set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+    if {$used_file ne ""} {
+        set faults {}
+        if {![file readable $used_file]} {
+            lappend faults "no list of used spares at $used_file"
+        } else {
+            set file [open $used_file]
+            foreach line [split [read $file] \n] {
+                set name [string trim $line]
+                if {$name eq "" || [string match #* $name]} continue
+                if {![dict exists $listed $name]} { lappend faults "$name is not a listed spare" }
+                dict set used $name 1
+            }
+            close $file
+        }
+        verdict spares_used $faults "[dict size $used] spares used by the metal-only ECO, held to master and place only"
+    }
+
+    if {$report_read} {
+        # Count, place and master
+        set faults [lmap name [dict keys $layout_spares] { if {[dict exists $listed $name]} continue; format "%s not listed" $name }]
+        if {[dict size $layout_spares] != [dict size $listed]} {
+            set faults [linsert $faults 0 "[dict size $layout_spares] spares in the layout against [dict size $listed] listed"]
+        }
+        verdict spares_count $faults "[dict size $layout_spares] spares, as listed"
+
+        # A FIXED cell of the DEF reads back as FIRM.
+        set faults {}
+        set master_faults {}
+        dict for {name entry} $listed {
+            lassign $entry group kind master x y orient
+            if {![dict exists $layout_spares $name]} {
+                lappend faults "$name missing"
+                continue
+            }
+            set inst [dict get $layout_spares $name]
+            if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+                lappend faults "$name at [$inst getLocation] [$inst getOrient], listed at $x $y $orient"
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend faults "$name [$inst getPlacementStatus], not FIXED"
+            }
+            if {[[$inst getMaster] getName] ne $master} {
+                lappend master_faults "$name is [[$inst getMaster] getName], listed as $master"
+            }
+        }
+        verdict spares_fixed $faults "every listed spare FIXED at its place and orientation"
+        verdict spares_masters $master_faults "every listed spare on its master"
+
+        # The buffers and inverters between a net and a tie net upstream,
+        # with 1 first when the walk reaches the tie net.
+        proc behind_buffers {net tie_name} {
+            set path {}
+            for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+                if {[$net getName] eq $tie_name} { return [list 1 {*}$path] }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set cell [$driver getInst]
+                if {![regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$cell getMaster] getName]]} break
+                lappend path [$cell getName]
+                set net [[$cell findITerm A] getNet]
+            }
+            return [list 0 {*}$path]
+        }
+
+        # Ties, outputs and tie nets of the spares that no ECO used
+        set tie_faults {}
+        set buffer_faults {}
+        set output_faults {}
+        set tie_nets 0
+        set tied_inputs 0
+        dict for {name entry} $listed {
+            lassign $entry group kind
+            if {[dict exists $used $name] || ![dict exists $layout_spares $name]} continue
+            set inst [dict get $layout_spares $name]
+            set tie [dict get $spare_ties $kind]
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$kind in {tie_high tie_low}} {
+                    set tie_name spare_${group}_[expr {$kind eq "tie_high" ? "high" : "low"}]
+                    if {$net eq "NULL" || [$net getName] ne $tie_name} { lappend tie_faults "$name/$pin not on $tie_name" }
+                    continue
+                }
+                if {$kind eq "flop"} {
+                    if {$pin ne "D"} continue
+                } elseif {[$iterm isOutputSignal]} {
+                    if {$net ne "NULL"} { lappend output_faults "$name/$pin on [$net getName]" }
+                    continue
+                }
+                if {![$iterm isInputSignal]} continue
+                incr tied_inputs
+                set tie_name spare_${group}_$tie
+                if {$net eq "NULL"} {
+                    lappend tie_faults "$name/$pin open, not on $tie_name"
+                    continue
+                }
+                if {[$net getName] eq $tie_name} continue
+                set path [behind_buffers $net $tie_name]
+                if {[lindex $path 0]} {
+                    lappend buffer_faults "$name/$pin reaches $tie_name through [join [lrange $path 1 end] {, }]"
+                } else {
+                    lappend tie_faults "$name/$pin on [$net getName], not on $tie_name"
+                }
+            }
+        }
+
+        # Each tie net is driven by its group's tie cell alone and reaches
+        # only its group's spares.
+        foreach group [dict keys $groups] {
+            foreach value {high low} cell_pin {H L} {
+                set tie_name spare_${group}_$value
+                set tie_cell spare_${group}_tie_$value
+                set net [$block findNet $tie_name]
+                if {$net eq "NULL"} {
+                    if {![dict exists $used $tie_cell]} { lappend tie_faults "no net $tie_name" }
+                    continue
+                }
+                incr tie_nets
+                foreach bterm [$net getBTerms] { lappend buffer_faults "$tie_name reaches port [$bterm getName]" }
+                foreach iterm [$net getITerms] {
+                    set owner [[$iterm getInst] getName]
+                    set pin [[$iterm getMTerm] getName]
+                    if {[$iterm isOutputSignal] && "$owner/$pin" ne "$tie_cell/$cell_pin"} {
+                        lappend tie_faults "$tie_name driven by $owner/$pin"
+                    }
+                    if {![string match spare_${group}_* $owner] && ![dict exists $used $tie_cell]} {
+                        lappend buffer_faults "$tie_name reaches $owner/$pin"
+                    }
+                }
+            }
+        }
+        verdict spares_ties $tie_faults "$tied_inputs spare inputs on their groups' tie nets, $tie_nets tie nets driven by their tie cells"
+        verdict spares_rebuffered $buffer_faults "tie nets reach only their groups' spares, with no buffer between"
+        verdict spares_outputs $output_faults "combinational spare outputs open"
+
+        # Scan and clock of the spare flops that no ECO used
+        set chained_names {}
+        foreach flop $chained { dict set chained_names [$flop getName] 1 }
+        set scan_faults {}
+        set clock_faults {}
+        set gated {}
+        set flops 0
+        dict for {name entry} $listed {
+            if {[lindex $entry 1] ne "flop" || [dict exists $used $name] || ![dict exists $layout_spares $name]} continue
+            set inst [dict get $layout_spares $name]
+            incr flops
+            set source [scan_enable_source [[$inst findITerm SE] getNet]]
+            if {$source ne "scan_en"} { lappend scan_faults "$name/SE from '$source'" }
+            if {![dict exists $chained_names $name]} { lappend scan_faults "$name not in a chain" }
+
+            # The walk from CLK back to the port passes buffers, inverters
+            # and clock gates only.
+            set net [[$inst findITerm CLK] getNet]
+            set root ""
+            set gates {}
+            for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+                set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+                if {[llength $ports]} {
+                    set root [lindex $ports 0]
+                    break
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set cell [$driver getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match ICG* $master]} {
+                    lappend gates [$cell getName]
+                    set net [[$cell findITerm CLK] getNet]
+                } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
+                    set net [[$cell findITerm A] getNet]
+                } else {
+                    set root "[$cell getName] ($master)"
+                    break
+                }
+            }
+            if {$root ne "core_clk"} { lappend clock_faults "$name/CLK from '$root'" }
+            if {[llength $gates]} {
+                lappend clock_faults "$name behind [join $gates {, }]"
+                lappend gated "$name behind [join $gates {, }]"
+            }
+        }
+        foreach line $gated { puts "NOTE spares_gated: $line" }
+        verdict spares_scan $scan_faults "$flops spare flops with SE on scan_en and SI and QN in a chain"
+        verdict spares_clock $clock_faults "$flops spare flops on ungated branches of core_clk, [llength $gated] behind a clock gate"
+    }
+}
+
 if {$failures} {
     puts "check_floorplan: $failures checks failed"
     exit 1

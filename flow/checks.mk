@@ -6,28 +6,39 @@
 FINAL_DIR           ?= $(BUILD_DIR)/final
 LAYOUT_DEF          ?= $(FINAL_DIR)/final.def
 LAYOUT_FAULT_SOURCE ?= $(PLACE_DIR)/place.def
-LAYOUT_FAULT_DIR    := $(BUILD_DIR)/layout_faults
+LAYOUT_FAULT_DIR    ?= $(BUILD_DIR)/layout_faults
+CTS_LAYOUT_DEF      ?= $(CTS_DIR)/cts.def
 MACRO_POWER_DIR     := $(BUILD_DIR)/macro_power
 MACRO_POWER_LIBS    := $(foreach macro,$(MACROS),$(MACRO_POWER_DIR)/$(macro).lib)
 
-.PHONY: check-layout check-layout-fault macro-power-views feed-points
+.PHONY: check-layout check-layout-cts check-layout-fault macro-power-views feed-points
 
 # ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
-# The final layout is held to the floorplan, SLVT and scan targets. A missing
-# DEF stops make, so the check never passes without its layout.
+# The final layout is held to the floorplan, SLVT, scan and spare targets. A
+# missing DEF stops make, so the check never passes without its layout.
 check-layout: $(LAYOUT_DEF)
 	$(call check_layout,$(LAYOUT_DEF),final)
 
+# The same check after the clock tree, where the spare flops first hang on
+# the tree and repair has first run on the placed spares
+$(CTS_DIR)/cts.def: $(CTS_DIR)/cts.odb
+
+check-layout-cts: $(CTS_LAYOUT_DEF)
+	$(call check_layout,$(CTS_LAYOUT_DEF),cts)
+
 # The check must fail a layout with every third LVT cell swapped to SLVT, a
 # tenth of one chain moved into another, a reg_clk flop in a core chain, a
-# chain that ends on a synchronizer's first stage and a cell of lane 1 in
-# lane 0's tile, which tests/cases/layout_fault.tcl makes from a copy of the
-# placed DEF.
+# chain that ends on a synchronizer's first stage, a cell of lane 1 in lane
+# 0's tile, a spare moved by a few sites, a spare inverter resized, a spare
+# input taken off its tie onto a functional net and a buffer put between a
+# tie cell and a spare input, which tests/cases/layout_fault.tcl makes from
+# a copy of the placed DEF.
 # The tile check is a verdict only where the tiles hold their units.
 TILE_REGIONS        := $(shell awk '$$1 == "set" && $$2 == "tile_regions" { print $$3 }' flow/settings.tcl)
-LAYOUT_FAULT_CHECKS := slvt_share slvt_aim scan_clocks scan_balance scan_ends $(if $(filter 1,$(TILE_REGIONS)),tile_units)
+LAYOUT_FAULT_CHECKS := slvt_share slvt_aim scan_clocks scan_balance scan_ends $(if $(filter 1,$(TILE_REGIONS)),tile_units) \
+                       spares_fixed spares_masters spares_ties spares_rebuffered
 
 check-layout-fault: $(LAYOUT_FAULT_SOURCE)
 	@mkdir -p $(LAYOUT_FAULT_DIR)

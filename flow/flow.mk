@@ -190,10 +190,14 @@ doc/layout.png: $(FINAL_DIR)/final.def $(FLOORPLAN_DIR)/outline.tcl flow/picture
 	env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=700 \
 	    $(LAYOUT_TOOL) flow/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1
 
-# Holds a DEF to the floorplan and scan targets. A third argument replaces
-# the A0 aim for the SLVT share, and none drops it.
+# Holds a DEF to the floorplan, scan and spare targets. A third argument
+# replaces the A0 aim for the SLVT share, and none drops it. The spares are
+# held to the A0 place stage's report, and SPARE_USED may name a file of the
+# spares that a metal-only ECO used, one instance a line.
+SPARE_REPORT ?= $(PLACE_DIR)/spares.rpt
+SPARE_USED   ?=
 check_layout = env OUTLINE_FILE=$(FLOORPLAN_DIR)/outline.tcl PACKAGE_FILE=$(PACKAGE_FILE) CHECK_DEF=$(1) CHECK_STAGE=$(2) \
-    $(if $(3),CHECK_SLVT_AIM=$(3)) $(LAYOUT_TOOL) flow/check_floorplan.tcl
+    SPARE_REPORT=$(SPARE_REPORT) SPARE_USED=$(SPARE_USED) $(if $(3),CHECK_SLVT_AIM=$(3)) $(LAYOUT_TOOL) flow/check_floorplan.tcl
 
 FAULT_DIR := $(BUILD_DIR)/faults
 

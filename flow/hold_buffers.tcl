@@ -31,6 +31,11 @@
 # The classes must add up to the hold buffers found, and a database without
 # hold buffers is an error. Area is each cell's outline, and class 3 is also
 # counted by the SRAM that its sinks reach.
+#
+# Spare cells (spare_<group>_<kind>) are never hold buffers, even where a
+# metal-only ECO has put a spare buffer or delay cell into a path for hold.
+# They are left out of the logic cells and counted apart by kind, with the
+# ones whose output drives a net, and so are in use.
 
 set input_db $::env(INPUT_DB)
 set stage_dir $::env(STAGE_DIR)
@@ -39,7 +44,8 @@ read_db $input_db
 set block [ord::get_db_block]
 
 # Cell kinds of the ASAP7 library
-proc hold_buffer {inst} { regexp {^hold\d+$} [$inst getName] }
+proc spare {inst} { regexp {^spare_\d+_} [$inst getName] }
+proc hold_buffer {inst} { expr {[regexp {^hold\d+$} [$inst getName]] && ![spare $inst]} }
 proc master_name {inst} { [$inst getMaster] getName }
 proc flop {inst} { regexp {^(SDF|DFF|ASYNC_DFF)} [master_name $inst] }
 proc scan_flop {inst} { regexp {^SDF} [master_name $inst] }
@@ -111,6 +117,18 @@ proc drives_pin {inst test pin} {
     return 0
 }
 
+# Spare cells by kind, the two inverters, NANDs and NORs of a group as one
+set spare_counts {}
+set spare_areas {}
+set spare_used {}
+foreach inst [$block getInsts] {
+    if {![spare $inst]} continue
+    regexp {^spare_\d+_(.+?)(_\d+)?$} [$inst getName] -> kind
+    dict incr spare_counts $kind
+    dict set spare_areas $kind [expr {([dict exists $spare_areas $kind] ? [dict get $spare_areas $kind] : 0.0) + [cell_area $inst]}]
+    if {$kind ni {tie_high tie_low flop} && [output_net $inst] ne "NULL"} { dict incr spare_used $kind }
+}
+
 # Hold buffers
 set hold_buffers 0
 set logic_cells 0
@@ -119,7 +137,7 @@ set hold_area 0.0
 set hold_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![spare $inst]} {
         incr logic_cells
         set logic_area [expr {$logic_area + [cell_area $inst]}]
     }
@@ -264,10 +282,13 @@ if {abs($area_sum - $hold_area) > 0.01} {
 
 set report [open $stage_dir/hold_buffers.rpt w]
 puts $report "Hold buffers of $input_db"
-puts $report [format "%d hold buffers, %.1f%% of %d logic cells (standard cells without fill, decap and taps)" \
+puts $report [format "%d hold buffers, %.1f%% of %d logic cells (standard cells without fill, decap, taps and spares)" \
     $hold_buffers [expr {100.0 * $hold_buffers / $logic_cells}] $logic_cells]
 puts $report [format "%.1f um2 of hold buffers, %.1f%% of %.1f um2 of logic cells" \
     $hold_area [expr {100.0 * $hold_area / $logic_area}] $logic_area]
+set spare_total [tcl::mathop::+ 0 {*}[dict values $spare_counts]]
+set spare_area [tcl::mathop::+ 0.0 {*}[dict values $spare_areas]]
+puts $report [format "%d spare cells in %.1f um2 apart from these, none counted as a hold buffer" $spare_total $spare_area]
 puts $report "\nBuffers, share of the hold buffers, area and chains by class"
 dict for {class name} $class_names {
     set count [expr {[dict exists $buffers $class] ? [dict get $buffers $class] : 0}]
@@ -281,6 +302,13 @@ puts $report [format "   %-26s %6d  %5.1f%%  %7.1f um2  %5d chains" total $sum 1
 if {[dict exists $through 3]} {
     puts $report "Of class 3, [dict get $through 3] buffers reach the SRAM through one buffer or inverter."
 }
+
+puts $report "\nSpare cells by kind (cells, area, in use)"
+foreach kind [lsort [dict keys $spare_counts]] {
+    puts $report [format "   %-26s %6d  %7.1f um2  %5d" $kind [dict get $spare_counts $kind] [dict get $spare_areas $kind] \
+        [expr {[dict exists $spare_used $kind] ? [dict get $spare_used $kind] : 0}]]
+}
+puts $report [format "   %-26s %6d  %7.1f um2  %5d" total $spare_total $spare_area [tcl::mathop::+ 0 {*}[dict values $spare_used]]]
 
 puts $report "\nHold buffers by master"
 foreach pair [lsort -integer -decreasing -index 1 [lsort -index 0 [lmap {master count} $hold_masters { list $master $count }]]] {

@@ -6,7 +6,10 @@
 # The flow's timer reads the routed database with the parasitics that the
 # sign-off run extracted, one corner a session. SS gives the ten worst setup
 # paths, FF the worst hold path, and SS and TT the SRAM clock-pin slew. The
-# SS session also counts the hold buffers and the utilization of the L.
+# SS session also counts the cells, the hold buffers and the utilization of
+# the L. Every session gives leakage and clock power at its corner. Spare
+# cells (spare_<group>_<kind>) are counted apart from the function's cells
+# in each figure.
 set figures_corner $::env(FIGURES_CORNER)
 set corners [list [dict get {SS slow TT typical FF fast} $figures_corner]]
 source [file join [file dirname [info script]] setup.tcl]
@@ -111,6 +114,7 @@ proc buffer_like {inst} {
 }
 
 if {$figures_corner eq "SS"} {
+    # Hold repair names its buffers hold<N>, and no spare is one of them.
     set hold_buffers {}
     foreach inst [$block getInsts] {
         if {[regexp {^hold\d+$} [$inst getName]]} { dict set hold_buffers [$inst getName] 1 }
@@ -133,8 +137,10 @@ if {$figures_corner eq "SS"} {
     set scan [dict size $on_scan]
     puts $report "\nHold buffers: $total, $scan on scan links, [expr {$total - $scan}] on functional paths"
 
-    # Utilization of the L
-    set areas [dict create logic 0.0 macro 0.0 tap 0.0 decap 0.0 filler 0.0]
+    # Placed cells and utilization of the L
+    set areas [dict create logic 0.0 spare 0.0 macro 0.0 tap 0.0 decap 0.0 filler 0.0]
+    set counts [dict create logic 0 spare 0]
+    set spare_kinds {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -147,20 +153,27 @@ if {$figures_corner eq "SS"} {
             set kind decap
         } elseif {[string match FILLER* $name]} {
             set kind filler
+        } elseif {[regexp {^spare_\d+_(.+?)(_\d+)?$} [$inst getName] -> spare_kind]} {
+            set kind spare
+            dict incr spare_kinds $spare_kind
         } else {
             set kind logic
         }
         dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+        if {[dict exists $counts $kind]} { dict incr counts $kind }
     }
+    puts $report [format "Placed cells %d without spares, and %d spare cells in %d groups" \
+        [dict get $counts logic] [dict get $counts spare] [expr {[dict exists $spare_kinds tie_low] ? [dict get $spare_kinds tie_low] : 0}]]
+    puts $report "Spare cells by kind: [join [lmap kind [lsort [dict keys $spare_kinds]] { format {%s %d} $kind [dict get $spare_kinds $kind] }] {, }]"
     # The L is the outline less the notch northeast of its inner corner
     source $flow_dir/outline.tcl
     set outline_area [expr {$outline_width * $outline_height - ($outline_width - $notch_x) * ($outline_height - $notch_y)}]
-    set core_area [expr {[dict get $areas logic] + [dict get $areas macro]}]
-    puts $report [format "Cell area %.1f um2, SRAMs %.1f um2, taps %.1f um2, decap %.1f um2, fill %.1f um2" \
-        [dict get $areas logic] [dict get $areas macro] [dict get $areas tap] [dict get $areas decap] \
+    set core_area [expr {[dict get $areas logic] + [dict get $areas spare] + [dict get $areas macro]}]
+    puts $report [format "Cell area %.1f um2 without spares, spares %.1f um2, SRAMs %.1f um2, taps %.1f um2, decap %.1f um2, fill %.1f um2" \
+        [dict get $areas logic] [dict get $areas spare] [dict get $areas macro] [dict get $areas tap] [dict get $areas decap] \
         [dict get $areas filler]]
-    puts $report [format "Utilization of the L, cells and SRAMs over %.0f um2: %.1f%%" \
-        $outline_area [expr {100.0 * $core_area / $outline_area}]]
+    puts $report [format "Utilization of the L, cells, spares and SRAMs over %.0f um2: %.1f%%, of which spares %.2f%%" \
+        $outline_area [expr {100.0 * $core_area / $outline_area}] [expr {100.0 * [dict get $areas spare] / $outline_area}]]
 
     # Utilization of each tile, by the centre of each logic cell and SRAM
     source $flow_dir/tiles.tcl
@@ -186,6 +199,25 @@ if {$figures_corner eq "SS"} {
         puts $report [format "Utilization of tile %-8s cells and SRAMs over %6.0f um2: %.1f%%" $name \
             $tile_area [expr {100.0 * [dict get $tile_areas $name] / $tile_area}]]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Leakage and clock power
+# ----------------------------------------------------------------------------
+# The timer's own activity, with the clocks at their periods, so leakage and
+# the ungated tree are as in the workload and gated branches are estimates.
+# The rounds' figures give the spares' part the same way.
+source [file join $flow_dir .. eco figures.tcl]
+set scenes [sta::scenes]
+if {[llength $scenes] != 1} { error "run_figures: [llength $scenes] scenes, not one" }
+set power [spare_power [lindex $scenes 0]]
+dict with power {
+    puts $report [format "\nLeakage at %s: %.1f uW, of which spares %.1f uW, without spares %.1f uW" $figures_corner \
+        [expr {1e6 * $leakage}] [expr {1e6 * $spare_leakage}] [expr {1e6 * ($leakage - $spare_leakage)}]]
+    puts $report [format "Clock tree power at %s: %.3f mW, for the spare flops %.3f mW with %d tree cells of their own, without spares %.3f mW" \
+        $figures_corner [expr {1e3 * $clock}] [expr {1e3 * $spare_clock}] $spare_tree_cells [expr {1e3 * ($clock - $spare_clock)}]]
+    puts $report [format "Spare flops' own power at %s: %.3f mW of the sequential %.3f mW, all spares %.3f mW of %.3f mW" \
+        $figures_corner [expr {1e3 * $spare_flops}] [expr {1e3 * $sequential}] [expr {1e3 * $spares}] [expr {1e3 * $total}]]
 }
 
 close $report

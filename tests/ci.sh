@@ -63,6 +63,7 @@ step signoff-early make signoff-early
 # Floorplan, layout and scan targets, and the checks' own fault cases
 step check-floorplan make check-floorplan
 step check-floorplan-fault make check-floorplan-fault
+step check-layout-cts make check-layout-cts
 step check-layout make check-layout
 step check-layout-fault make check-layout-fault
 

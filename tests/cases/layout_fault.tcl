@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_fault.tcl
-# Placed layout with extra SLVT, damaged chains and a stray cell
+# Placed layout with SLVT, chain, tile and spare faults
 # ============================================================================
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. .. flow]]
@@ -81,12 +81,14 @@ proc splice_out {flop} {
 # ----------------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------------
-# Every third LVT logic cell becomes its SLVT twin.
+# Every third LVT logic cell becomes its SLVT twin. The spares keep their
+# masters, so that only the resize below breaks them.
 set swapped 0
 set index 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)L$} [$master getName]]} continue
+    if {[regexp {^spare_\d+_} [$inst getName]]} continue
     if {[string match DECAP* [$master getName]] || [incr index] % 3} continue
     set twin [$db findMaster [string range [$master getName] 0 end-1]SL]
     if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
@@ -165,5 +167,67 @@ foreach inst [$block getInsts] {
 if {$stray eq ""} { error "layout_fault: no cell of lane 1 found" }
 $stray setLocation [ord::microns_to_dbu 48.0] [ord::microns_to_dbu 60.0]
 puts "fault: [$stray getName] of lane 1 moved into lane 0's tile"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Four groups take one fault each, so that each fault fails a check of its
+# own.
+set groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_tie_low$} [$inst getName] -> group]} { lappend groups $group }
+}
+set groups [lsort -integer $groups]
+if {[llength $groups] < 4} { error "layout_fault: [llength $groups] spare groups, at least 4 needed" }
+lassign $groups moved_group resized_group cut_group buffered_group
+
+proc spare {group kind} {
+    set inst [[ord::get_db_block] findInst spare_${group}_$kind]
+    if {$inst eq "NULL"} { error "layout_fault: no spare_${group}_$kind" }
+    return $inst
+}
+
+# A spare moved three sites east, and fixed again
+set inst [spare $moved_group xor]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {$x + 3 * $site_width}] $y
+$inst setPlacementStatus FIRM
+puts "fault: [$inst getName] moved three sites east"
+
+# A spare inverter resized
+set inst [spare $resized_group inverter_0]
+set larger [$db findMaster [string map {INVx1_ INVx2_} [[$inst getMaster] getName]]]
+$inst setPlacementStatus PLACED
+if {$larger eq "NULL" || ![$inst swapMaster $larger]} { error "layout_fault: [$inst getName] not resized" }
+$inst setPlacementStatus FIRM
+puts "fault: [$inst getName] resized to [$larger getName]"
+
+# A spare input taken off its tie onto the D net of a functional flop
+set functional ""
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![regexp {^spare_} [$inst getName]]} {
+        set functional [[$inst findITerm D] getNet]
+        if {$functional ne "NULL"} break
+    }
+}
+if {$functional in {"" NULL}} { error "layout_fault: no functional D net found" }
+set inst [spare $cut_group nor_0]
+rewire [$inst findITerm A] $functional
+puts "fault: [$inst getName]/A moved from its tie to [$functional getName]"
+
+# A buffer between a tie cell and one spare input
+set inst [spare $buffered_group and_or]
+set tie [[$inst findITerm A1] getNet]
+set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] tie_buffer_fault]
+lassign [[spare $buffered_group tie_low] getLocation] x y
+$buffer setLocation $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+$buffer setPlacementStatus PLACED
+set buffered [odb::dbNet_create $block tie_buffer_fault_net]
+[$buffer findITerm A] connect $tie
+[$buffer findITerm Y] connect $buffered
+rewire [$inst findITerm A1] $buffered
+puts "fault: [$buffer getName] put between [$tie getName] and [$inst getName]/A1"
 
 write_def $::env(FAULT_DEF)
