@@ -12,6 +12,8 @@ include tests/leaf_latency/leaf_latency.mk
 include tests/gate_idle/gate_idle.mk
 include tests/gate_idle/collapse_fault.mk
 include eco/eco.mk
+include eco/b1.mk
+include eco/b1_route.mk
 include flow/views.mk
 include flow/hold_buffers.mk
 
