@@ -1,6 +1,6 @@
 # ============================================================================
 # views.mk
-# Hand-off views of the A0 and B0 databases
+# Hand-off views of the A0, B0 and B1 databases
 # ============================================================================
 
 VIEWS_DIR     := build/views
@@ -24,6 +24,10 @@ A0_PERIOD := 694.4
 B0_LAYOUT ?= $(call round_layout,$(last_round))
 B0_DB     := $(B0_LAYOUT).odb
 B0_GDS    := $(B0_LAYOUT).gds
+
+# B1 is the metal-only ECO of eco/b1_route.mk on B0's last round.
+B1_DB     := $(B1_ECO_DIR)/b1.odb
+B1_GDS    := $(B1_ECO_DIR)/b1.gds
 
 # ----------------------------------------------------------------------------
 # Views of one database
@@ -99,9 +103,10 @@ endef
 
 $(eval $(call view_rules,a0,$(A0_DB),$(A0_GDS),$(A0_PERIOD)))
 $(eval $(call view_rules,b0,$(B0_DB),$(B0_GDS),$(B0_PERIOD)))
+$(eval $(call view_rules,b1,$(B1_DB),$(B1_GDS),$(B0_PERIOD)))
 
 .PHONY: views
-views: views-a0 views-b0
+views: views-a0 views-b0 views-b1
 
 # ----------------------------------------------------------------------------
 # Fault case of the read-back
