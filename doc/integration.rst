@@ -246,12 +246,18 @@ the minimum low time from the specification, section 10.2.
 ============ ============================================== =================
 Reset        Minimum low time, with its clocks running      Clears
 ============ ============================================== =================
-core_rst_n   16 ``core_clk`` cycles                         lanes, input,
+core_rst_n   32 ``core_clk`` cycles                         lanes, input,
                                                             output and
                                                             registers
 reg_rst_n    8 ``reg_clk`` cycles and 16 ``core_clk``       register port
              cycles
 ============ ============================================== =================
+
+The core minimum holds for A0, B0 and B1 alike and replaces the 16 cycles of
+releases up to 1.3. It lets the register side finish a read that a core
+reset meets before the core side can repeat it, so that the read word never
+mixes two accesses. It assumes ``reg_clk`` at 4 ns, and a slower register
+clock needs a longer reset (specification, section 10.3).
 
 When both resets start together, as at power-up, ``core_rst_n`` must rise
 no earlier than ``reg_rst_n``. Either reset may also be applied alone at
@@ -297,23 +303,33 @@ pins and cross no SRAM, and the register latencies of section 4.2 do not
 depend on the SRAM views. The IR drop counts each SRAM as 2.5 mW rather
 than with its view's power.
 
-8. A0 and B0
-============
+8. A0, B0 and B1
+================
 
 B0 is A0's routed database after timing ECO rounds that resize cells, swap
 flavours and add buffers, and move cells only where legalization places a
 resized one. The outline, pins, supply grid, feed points, macros,
-registers, scan chains and clock tree are frozen. The table gives what
-differs for the chip.
+registers, scan chains and clock tree are frozen. B1 is B0 with one change
+of function, made in metal and vias alone on B0's base layers, pins and
+clock tree. Its status counters are cleared by a read as well as by a
+write. The table gives what differs for the chip.
 
-==================== ====================== ==============================
-Item                 A0                     B0
-==================== ====================== ==============================
-core_clk period      694.4 ps               666.6 ps
-``bu_*`` budgets     312.5 ps               300.0 ps
-``l2_*`` budgets     347.2 ps               333.3 ps
-Netlist and wiring   run R15                A0 with the ECO's changes
-==================== ====================== ==============================
+==================== ================== ================== ==================
+Item                 A0                 B0                 B1
+==================== ================== ================== ==================
+core_clk period      694.4 ps           666.6 ps           666.6 ps
+``bu_*`` budgets     312.5 ps           300.0 ps           300.0 ps
+``l2_*`` budgets     347.2 ps           333.3 ps           333.3 ps
+Netlist and wiring   run R15            A0 with the ECO's  B0 with the
+                                        changes            metal ECO's
+                                                           changes
+Counters cleared by  a write            a write            a read or a write
+==================== ================== ================== ==================
+
+Software that samples the counters must know the database. On A0 and B0 it
+reads a counter and then writes it, and loses the events between the two
+accesses. On B1 a read alone samples and clears a counter, and a write
+still clears it (interface document, section 4.3).
 
 B0's changed-instance count, SLVT share, clock latency and IR drop are
 given in the run record of release 1.3 (round E7, run B5).

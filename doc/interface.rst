@@ -113,10 +113,36 @@ Addr    Name             Type   Reset     Bits
 After a core reset the input hunts for a header, so ``STATUS`` bit 17 reads 1
 until the first header arrives.
 
-RC counters are 32 bits, wrap at 2^32, and clear on a write of any value.
-A treelet counts in ``TREELET_COUNT`` when its last beat is accepted and it
-passed the input checks. A node record or leaf block counts when its second
-beat moves on ``l2_``.
+RC counters are 32 bits and wrap at 2^32. The access that clears them
+depends on the database (section 4.3). A treelet counts in
+``TREELET_COUNT`` when its last beat is accepted and it passed the input
+checks. A node record or leaf block counts when its second beat moves on
+``l2_``.
+
+4.3 Counters by database
+------------------------
+
+An access to a counter takes effect at its access edge, the ``core_clk``
+edge at which the core side raises its acknowledge. A read returns the
+count as it stands at that edge, without the event of the cycle that ends
+there. The table gives what clears a counter in each database and
+what becomes of the event of the clearing cycle.
+
+========== ============================ ===================================
+Database   Cleared by                   Event of the clearing cycle
+========== ============================ ===================================
+A0, B0     a write of any value         lost
+B1         a read, or a write of any    counted in the new value, 0 or 1,
+           value                        and 0 to 3 for ``ERROR_COUNT``
+========== ============================ ===================================
+
+In A0 and B0 a host samples a counter by reading it and then writing it.
+The events between the two access edges are lost, 58 or 59 ``core_clk``
+cycles of events at 1.44 GHz and 61 or 62 at 1.5 GHz for a host registered
+on ``reg_clk`` that writes at once (specification, section 17.1). In B1 a
+read alone samples and clears a counter, and the reads of a run add up to
+the exact total of its events. A read or write of any other address clears
+no counter in any database.
 
 5. Shared resources
 ===================
@@ -133,7 +159,9 @@ or states that the order is free.
   whose header ``in_dist`` accepts after the write. A treelet in flight keeps
   the format that was current when its header arrived.
 * A write to a counter in the same cycle as an event that the counter counts
-  clears it, and the event is lost.
+  clears it. In A0 and B0 the event is lost, and in B1 it is counted in the
+  new value. A read in such a cycle returns the count without that event.
+  In B1 the read also clears the counter, which then holds the event.
 * A read of a counter during traffic returns a value between the counts
   before and after the access.
 * Records from different lanes leave in a free order (section 3).
@@ -143,6 +171,17 @@ or states that the order is free.
   after the reset ends. The register then holds either its reset value or
   the written value, and which one is free. A write cut by a register-port
   reset leaves the old or the new value, and which one is free.
+* A read pending on the register port when a core reset arrives returns
+  either the value before the reset or the value after it, and which one is
+  free. For a counter the value after the reset is the count from the end
+  of the reset to the access. The word always comes from one access, as
+  long as ``core_rst_n`` is held low for at least its minimum of 32
+  ``core_clk`` cycles (specification, sections 10.2 and 10.3).
+* In B1 a read of a counter cut by a register-port reset either clears the
+  counter without returning its count, so that the count is lost, or leaves
+  the counter untouched, and which one is free. The host gets no
+  acknowledge for the read in either case. In A0 and B0 such a read changes
+  no counter.
 * A core reset that arrives between the two beats of a record may leave the
   first beat alone on ``l2_``. The L2 side drops records written during a
   core reset.

@@ -507,13 +507,16 @@ the pin falls, so they are cleared at the fifth, and it ends four edges after
 the pin rises. Every ``clock_gate`` passes the clock while
 its domain's distributed reset is asserted (DR-4).
 
+The table gives each reset's minimum low time, with both clocks running, in
+every database (A0, B0 and B1).
+
 ========== ============================================= =====================
 Reset      Minimum low time                              Clears
 ========== ============================================= =====================
-core_rst_n 16 core_clk cycles                            lanes, in_dist,
+core_rst_n 32 core_clk cycles                            lanes, in_dist,
                                                          out_arb, csr and the
                                                          core side of the bridge
-reg_rst_n  8 reg_clk cycles and 16 core_clk cycles        ``reg_if``
+reg_rst_n  8 reg_clk cycles and 16 core_clk cycles       ``reg_if``
 ========== ============================================= =====================
 
 When both resets start together, as at power-up, ``core_rst_n`` rises no
@@ -522,10 +525,12 @@ as soon as its reset ends, and the request is unknown until the register
 reset has reached ``reg_if``, about five ``reg_clk`` edges after the pin
 falls.
 
-The core minimum covers the synchronizer and tree (four cycles), the lane
-pipelines and eight cycles of margin. The register minimum covers its own
-four cycles, and the bridge handshake, whose core side needs up to six
-core_clk cycles to see the request fall and lower its acknowledge.
+The core minimum is set by the register bridge (section 10.3). It also
+covers the synchronizer and tree (four cycles) and the lane pipelines.
+Releases up to 1.3 gave 16 cycles, which a read in flight can outlast. The
+register minimum covers its own four cycles, and the bridge handshake, whose
+core side needs up to six core_clk cycles to see the request fall and lower
+its acknowledge.
 
 While ``core_rst_n`` is in effect ``bu_ready`` and ``l2_valid`` are low. At
 power-up the flops start in any state, so the outputs take any value until
@@ -537,6 +542,65 @@ register reset alone lowers the bridge's request and holds ``reg_ack`` low.
 The core side then lowers its acknowledge, and no write takes effect twice.
 An access may start in the first ``reg_clk`` cycle after the register reset
 ends, and a treelet may start in the first cycle after the core reset ends.
+
+10.3 Core reset during a read
+-----------------------------
+
+The core side raises ``bridge_ack`` and loads ``bridge_rdata`` at one core
+edge, the access edge, and ``bridge_rdata`` has no reset. A core reset that
+meets a fresh acknowledge lowers it again, but the register side may already
+have sampled it and will then take the word three ``reg_clk`` edges later.
+If the core left reset while that request was still high, it would perform
+the access again and reload ``bridge_rdata`` near the register side's
+capture edge, so that the word could tear, and in B1 the counter would be
+cleared twice. The core reset is therefore long enough that the core leaves
+it only after the register side has lowered a request that it saw
+acknowledged. The edge counts below come from ``rst_sync``, ``sync_2ff``,
+``reg_if`` and ``csr``, with T_c the core_clk period, T_r = 4 ns, and C1
+the first core edge that takes the falling pin.
+
+1. The distributed reset clears the core side at C5 = C1 + 4 T_c, so
+   ``bridge_ack`` is high at most until then. An acknowledge can still rise
+   at any edge up to C4.
+2. The register side's synchronizer takes the acknowledge at a ``reg_clk``
+   edge G1, at the latest just before C5. The second stage and ``ack_sync``
+   follow at G2 and G3, and at G4 = G1 + 3 T_r ``reg_if`` takes the word,
+   lowers ``bridge_req`` and raises ``reg_ack``, no later than
+   C1 + 4 T_c + 3 T_r.
+3. The core's request synchronizer takes the low request at K1, the first
+   core edge after G4, which is no later than C1 + (4 + m) T_c with m the
+   smallest whole number above 3 T_r / T_c. Its second stage holds it from
+   K2, and the bridge state machine reads it at K3 = K1 + 2 T_c.
+4. A pin held low for N core_clk cycles is taken rising no earlier than
+   C1 + N T_c. The distributed reset ends four edges later, and the state
+   machine first acts no earlier than C1 + (N + 4) T_c.
+
+The state machine must first act no earlier than K3, so that it reads the
+request low, which gives N >= m + 2. A first stage that resolves a sample
+the wrong way can take the falling request one core edge late, or the
+rising pin one core edge early, which adds a cycle each. A first stage of
+the acknowledge synchronizer that resolves only a cycle late moves G4 by
+T_r, and so m becomes the smallest whole number above 4 T_r / T_c. The
+table gives the figures at both core clocks.
+
+========================================= ============== ==================
+Figure                                    A0, 1.44 GHz   B0 and B1, 1.5 GHz
+========================================= ============== ==================
+3 T_r / T_c                               17.28          18.002
+N without margin, m + 2                   20             21
+With both core synchronizers late         22             23
+With the acknowledge one reg_clk late too 28             29
+Minimum                                   32             32
+Left beyond the last figure               4 cycles,      3 cycles,
+                                          2.78 ns        2.00 ns
+========================================= ============== ==================
+
+At 1.5 GHz, 3 T_r exceeds 18 core cycles by 1.2 ps, so the count without
+margin rests on an alignment that only a sample within 1.2 ps of C5
+reaches. A register port clocked slower than 4 ns needs the count at its
+own period. With the minimum held, a read pending at a core reset returns
+the word of exactly one access, taken either before the reset or after it
+(interface document, section 5).
 
 11. Lane rate
 =============
@@ -865,6 +929,70 @@ M7 straps at a 21.6 um pitch, which are the supply pins. Each SRAM's M4 bars
 join the M5 straps over it. The integration notes give the supply pins and
 the feed points.
 
+13.1 Spare cells
+----------------
+
+Spare cell groups stand in the base layers so that a later change of
+function can be made in metal and vias alone. The placement stage puts
+them after the first global placement and before the scan stitch and the
+clock tree. Each tile takes one group for every 225 um2 (15 x 15 um) of its
+standard-cell rows, on a square lattice that clears the macro halos, the
+blockages, the taps and a band of 5 um around every signal pin. Where those
+leave too few lattice points, the tile's lattice is drawn finer. The
+channels in front of the SRAM pin edges lie inside the lane tiles and take
+their share.
+
+The table lists what one group holds. Every cell is of the LVT flavour.
+
+============================ ============ =====================
+Kind                         Cell         Inputs
+============================ ============ =====================
+Inverter, two                INVx1        tied low
+Buffer                       BUFx2        tied low
+NAND2, two                   NAND2xp5     tied high
+NOR2, two                    NOR2xp33     tied low
+AND-OR                       AO21x1       tied low
+OR-AND                       OA21x2       tied high
+AND-OR-invert                AOI22xp33    tied high
+XOR2                         XOR2xp5      tied low
+Delay cell                   HB2xp67      tied low
+Scan flip-flop               SDFHx1       D tied low
+Tie high and tie low         TIEHIx1,     none
+                             TIELOx1
+============================ ============ =====================
+
+A group is one row strip of 4.914 x 0.270 um, 1.327 um2 of cells. The
+combinational outputs are left open. The spare flip-flop is the design's
+own scan flop. Its scan enable is on ``scan_en``, it is clocked from
+``core_clk`` ahead of every clock gate, and the scan stitch takes it into
+the chain that passes it. A later fix that makes it a functional register
+rewires only D and QN, so the block stays full scan. The spare flops are the
+only flops that no function uses.
+
+Every spare is placed fixed. The combinational spares, the ties and the tie
+nets are held out of every repair by dont_touch. The flops are not, because
+the tree builder stops on a dont_touch sink. The layout check confirms
+after the clock tree, after routing and after each B0 round that no spare
+moved, was resized or rebuffered, or lost its ties.
+
+The placed count of run R17 gives the figures. The table lists the groups
+of each tile against its rows.
+
+============ ======= ================= =====================
+Tile         Groups  Row area          Row area per group
+============ ======= ================= =====================
+lane0        69      15,467.3 um2      224.2 um2
+control      34      7,669.9 um2       225.6 um2
+out          21      4,612.9 um2       219.7 um2
+lane1        69      15,467.3 um2      224.2 um2
+============ ======= ================= =====================
+
+The 193 groups hold 2,895 cells in 256.1 um2. That is 1.2% of the 20,749.2
+um2 of the function's cells in R17, and it raises the utilization of the L
+by 0.40 points, from 58.7% to 59.1%, inside the frozen outline. Every figure
+of cells, cell area, hold buffers, leakage and clock power in the project's
+reports counts the spares apart from the function's cells.
+
 14. Clock structure
 ===================
 
@@ -937,21 +1065,103 @@ clock slew limit (run record of the routed layouts, section 4).
 ========
 
 Every flop is a scan flop. Sixteen chains are stitched by location after the
-first global placement. Chains 0 to 14 hold the ``core_clk`` flops, 2,031 or
-2,032 each, and chain 15 the 72 ``reg_clk`` flops. Each chain starts and
-ends on flops next to its scan pins, and no chain ends on the first stage of
-a synchronizer. Once the clock tree is built, each chain is reordered so
-that flops on one clock leaf follow each other, with its first and last flop
-in place. The leaves are taken in windows of eight in the order in which
-the stitch reached them. Within a window, leaves under one parent net of
-the tree follow each other, and siblings run from the latest clock arrival
-at FF to the earliest, so that fewer links need hold buffers. ``scan_en``
-opens every clock gate and has a buffer tree of its own. Every scan flop
-inverts, so a chain of L flops returns its input L shift clocks later,
-inverted L times.
+first global placement. Chains 0 to 14 hold the ``core_clk`` flops, 2,044 or
+2,045 each with the 193 spare flops among them, and chain 15 the 72
+``reg_clk`` flops. Each chain starts and ends on flops next to its scan
+pins, and no chain ends on the first stage of a synchronizer. Once the clock
+tree is built, each chain is reordered so that flops on one clock leaf
+follow each other, with its first and last flop in place. The leaves are
+taken in windows of eight in the order in which the stitch reached them.
+Within a window, leaves under one parent net of the tree follow each other,
+and siblings run from the latest clock arrival at FF to the earliest, so
+that fewer links need hold buffers. ``scan_en`` opens every clock gate and
+has a buffer tree of its own. Every scan flop inverts, so a chain of L flops
+returns its input L shift clocks later, inverted L times.
 
 16. RTL freeze
 ==============
 
 The RTL is frozen at the commit named in the project's README. Later changes
 to ``rtl/`` need a reason from a report, a review or a failing test.
+
+17. Counters of B1
+==================
+
+B1 is B0 with one change of function, made in metal alone. Each counter is
+cleared by a read as well as by a write, and A0 and B0 keep their function.
+The registers and their map are given in the interface document, sections
+4.2 and 4.3.
+
+17.1 Events lost by a read and a write
+--------------------------------------
+
+In A0 and B0 a host samples a counter by reading it and then writing it to
+clear it. The read returns the count at its access edge E_r, the core edge
+that loads ``bridge_rdata``. The write clears the counter at its own access
+edge E_w and loses the event of that cycle. Every event counted at the
+edges from E_r to E_w is therefore lost, n + 1 cycles of events for
+E_w - E_r = n T_c.
+
+The handshake's edge counts give the gap for a host that is registered on
+``reg_clk`` and starts the write as soon as the read ends. Let G0 be the
+``reg_clk`` edge at which ``bridge_req`` rises for the read. The core's
+synchronizer takes it at K1, a time x of up to T_c later, and the read's
+access edge is E_r = K1 + 3 T_c, less than T_r after G0. The register side
+therefore takes the acknowledge at G1 = G0 + T_r and raises ``reg_ack`` at
+G4. The host sees it at G5, and its lowered request reaches the port
+register at G6. ``reg_ack`` falls at G7, the host sees that at G8 and raises
+the write's request, which the port register takes at G9, and
+``bridge_req`` rises at G10. The core's synchronizer takes it a time y of
+up to T_c later, and the write's access edge is E_w = G10 + y + 3 T_c.
+Hence
+
+    E_w - E_r = 10 T_r + y - x, with 0 < x <= T_c and 0 < y <= T_c.
+
+E_w - E_r is a whole number of core cycles within T_c of 10 T_r. The table
+gives the gap and the cycles whose events are lost at each sample. A slower
+host loses more.
+
+======================================= ============== ==============
+Figure                                  A0, 1.44 GHz   B0, 1.5 GHz
+======================================= ============== ==============
+10 T_r / T_c                            57.60          60.006
+E_w - E_r in core_clk cycles            57 or 58       60 or 61
+Cycles of events lost at each sample    58 or 59       61 or 62
+======================================= ============== ==============
+
+At 1.5 GHz the gap is 61 cycles only when x is within a few picoseconds of
+0 and y of T_c, so nearly every sample loses 61 cycles of events.
+
+An event is a treelet, a node record, a leaf block or a stall cycle, and
+``ERROR_COUNT`` can gain up to three in a cycle, so a sample of the stall
+count during back-pressure can lose up to 62 counts at 1.5 GHz. The counts
+of a run then fall short of its totals by an amount that depends on the
+traffic, which is the reason for B1.
+
+17.2 Counters in B1
+-------------------
+
+In B1 an access of any kind to ``TREELET_COUNT``, ``NODE_COUNT``,
+``BLOCK_COUNT``, ``ERROR_COUNT`` or ``STALL_COUNT`` clears that counter at
+its access edge, the core edge at which the core side raises its acknowledge
+and, for a read, loads ``bridge_rdata``. The counter's new value is the
+event of the cycle that ends at that edge, 0 or 1, and for ``ERROR_COUNT``
+that cycle's increment of 0 to 3. A read returns the events of the cycles
+that end at the previous clearing edge and at every edge after it, up to but
+not including its own access edge. The reads of a run therefore add up to
+the exact total of its events, with none lost and none counted twice. A
+write clears the counter in the same way, ignores its data and returns
+nothing, so the count before it is discarded. A read or write of any other
+address clears no counter.
+
+In the RTL the clear of each counter is the access state of ``csr`` and an
+address match, without the write flag, and the clearing cycle's event is
+the counter's new value. No register is added or renamed, so the change can
+be built in metal from spare cells. The change is a patch in ``eco/b1`` that
+make applies to a copy of the sources. The reference model covers records
+and leaf blocks alone and holds no register or counter, so B1 needs no
+change to it.
+
+A core reset clears every counter, as in A0 and B0. The outcomes of a read
+that meets a core reset or a register-port reset are given in the interface
+document, section 5.
