@@ -11,6 +11,10 @@ module bvh_encoder_tb;
   localparam real REG_PERIOD_NS  = 4.0;
   localparam real DRIVE_DELAY_NS = 0.05;
 
+  // Minimum low times of the resets (spec 10.2)
+  localparam int CORE_RESET_MINIMUM = 32;
+  localparam int REG_RESET_MINIMUM  = 8;
+
   localparam logic [9:0] LANE_COUNT    = 10'h000;
   localparam logic [9:0] LANE_ENABLE   = 10'h001;
   localparam logic [9:0] BLOCK_FORMAT  = 10'h002;
@@ -35,6 +39,7 @@ module bvh_encoder_tb;
   logic         core_rst_n = 1'b0;
   logic         reg_rst_n = 1'b0;
   real          core_period_ns = 0.6944;
+  int           core_reset_cycles = CORE_RESET_MINIMUM;
 
   logic         bu_valid;
   logic         bu_ready;
@@ -345,22 +350,32 @@ module bvh_encoder_tb;
     trace_note("reg_rst_n rises");
   endtask
 
-  // Both pins low together, long enough for each
-  task automatic pulse_both_resets();
-    @(posedge reg_clk);
-    #(DRIVE_DELAY_NS);
+  // Both pins low together from now, for the register reset's minimum and
+  // at least the core reset's, and high together (spec 10.2)
+  task automatic resets_together();
     core_rst_n = 1'b0;
     reg_rst_n  = 1'b0;
+    trace_note("core_rst_n and reg_rst_n fall");
     scoreboard_pkg::core_reset_fall();
     u_bu.flush();
-    repeat (8) @(posedge reg_clk);
+    repeat (REG_RESET_MINIMUM) @(posedge reg_clk);
+    while (core_low_edges < core_reset_cycles) begin
+      @(posedge core_clk);
+    end
     #(DRIVE_DELAY_NS);
     core_rst_n = 1'b1;
     reg_rst_n  = 1'b1;
+    trace_note("core_rst_n and reg_rst_n rise");
     scoreboard_pkg::core_reset_fall();
     scoreboard_pkg::core_reset_rise();
     u_l2.stall_cycles = 0;
     block_format = 3'b001;
+  endtask
+
+  task automatic pulse_both_resets();
+    @(posedge reg_clk);
+    #(DRIVE_DELAY_NS);
+    resets_together();
   endtask
 
   task automatic power_up();
@@ -665,8 +680,8 @@ module bvh_encoder_tb;
       begin
         reg_cycles(3);
         case (kind)
-          0: pulse_core_reset(16, 1'b1);
-          1: pulse_reg_reset(8);
+          0: pulse_core_reset(core_reset_cycles, 1'b1);
+          1: pulse_reg_reset(REG_RESET_MINIMUM);
           default: pulse_both_resets();
         endcase
       end
@@ -721,8 +736,8 @@ module bvh_encoder_tb;
           reg_cycles(offset);
           core_cycles(offset % 6);
           case (kind)
-            0: pulse_core_reset(16, 1'b1);
-            1: pulse_reg_reset(8);
+            0: pulse_core_reset(core_reset_cycles, 1'b1);
+            1: pulse_reg_reset(REG_RESET_MINIMUM);
             default: pulse_both_resets();
           endcase
         end
@@ -771,7 +786,7 @@ module bvh_encoder_tb;
           end
         end
       end
-      pulse_core_reset(16, 1'b0);
+      pulse_core_reset(core_reset_cycles, 1'b0);
       send(generator::small_good(3));
       wait_idle("beat sweep", 20_000);
     end
@@ -839,7 +854,7 @@ module bvh_encoder_tb;
       end
     end
     wait_lanes_empty(phase);
-    pulse_core_reset(16, 1'b1);
+    pulse_core_reset(core_reset_cycles, 1'b1);
 
     // The records that follow, one lane at a time
     for (int k = 0; k < 2; k++) begin
@@ -858,6 +873,159 @@ module bvh_encoder_tb;
     wait_idle(phase, 20_000);
   endtask
 
+  // Register values after a reset of both pins from a random state
+  task automatic reset_values(input string what);
+    reg_expect(LANE_COUNT, 32'(lanes), {what, ": LANE_COUNT"});
+    reg_expect(LANE_ENABLE, all_lanes, {what, ": LANE_ENABLE"});
+    reg_expect(BLOCK_FORMAT, 32'h1, {what, ": BLOCK_FORMAT"});
+    reg_expect(STATUS, 32'h2_0000, {what, ": STATUS"});
+    reg_expect(TREELET_COUNT, 32'h0, {what, ": TREELET_COUNT"});
+    reg_expect(NODE_COUNT, 32'h0, {what, ": NODE_COUNT"});
+    reg_expect(BLOCK_COUNT, 32'h0, {what, ": BLOCK_COUNT"});
+    reg_expect(ERROR_COUNT, 32'h0, {what, ": ERROR_COUNT"});
+    reg_expect(STALL_COUNT, 32'h0, {what, ": STALL_COUNT"});
+  endtask
+
+  // Random registers, counts and traffic, then both resets at their minimum
+  task automatic resets_from_random_state();
+    logic [31:0] value;
+    for (int round = 0; round < 3; round++) begin
+      phase = $sformatf("both resets from a random state, round %0d", round);
+      value = random32() & all_lanes;
+      reg_write(LANE_ENABLE, (value == 0) ? all_lanes : value);
+      set_format(3'(random_range(0, 7)));
+      stall_expected = 1'b1;
+      u_l2.ready_percent = random_range(20, 80);
+      u_l2.set_mode(READY_RANDOM);
+      for (int i = 0; i < 6; i++) begin
+        send(chance(20) ? generator::bad_node(random_range(0, 9)) : generator::random_mix());
+      end
+      core_cycles(random_range(100, 900));
+      pulse_both_resets();
+      u_l2.set_mode(READY_ALWAYS);
+      stall_expected = 1'b0;
+      reset_values(phase);
+      send(generator::small_good(random_range(1, 3)));
+      wait_idle(phase, 20_000);
+    end
+  endtask
+
+  // Core edges from the reg_clk edge that raises reg_req to the end of an
+  // undisturbed access, with the host's release
+  task automatic handshake_span(input bit write, output int span);
+    logic [31:0]     unused;
+    bit              completed;
+    longint unsigned start;
+    fork
+      u_host.access(write, write ? BLOCK_FORMAT : STALL_COUNT, {29'b0, block_format}, unused, completed);
+      begin
+        @(posedge reg_clk);
+        start = core_cycle;
+      end
+    join
+    span = int'(core_cycle - start);
+  endtask
+
+  // A core reset, alone or with the register reset, that falls in the given
+  // core_clk cycle of a read of STALL_COUNT or of a write of BLOCK_FORMAT.
+  // A read holds a large count, which differs from the reset value 0 in
+  // many bits, and must return that count or the count since the reset,
+  // which is 0 here because l2_ready stays high (interface 5). A written
+  // BLOCK_FORMAT must read back as its reset value or the written value.
+  // Traffic is in flight at the reset and the other registers hold random
+  // values.
+  task automatic handshake_reset(input bit write, input bit both, input int offset);
+    logic [31:0] count;
+    logic [31:0] written_value;
+    logic [31:0] value;
+    logic [31:0] enables;
+    bit          completed;
+    int          target;
+    string       what;
+    what = $sformatf("%s reset in core_clk cycle %0d of a %s", both ? "both" : "core", offset,
+                     write ? "BLOCK_FORMAT write" : "STALL_COUNT read");
+    phase = what;
+
+    // Random start state
+    enables = random32() & all_lanes;
+    reg_write(LANE_ENABLE, (enables == 0) ? all_lanes : enables);
+    set_format(3'(random_range(0, 7)));
+    count = '0;
+    if (!write) begin
+      stall_expected = 1'b1;
+      u_l2.set_mode(READY_NEVER);
+      send(generator::small_good(1));
+      target = random_range(256, 511);
+      while (u_l2.stall_cycles < longint'(target)) begin
+        core_cycles(8);
+      end
+      u_l2.set_mode(READY_ALWAYS);
+      stall_expected = 1'b0;
+      wait_idle(what, 20_000);
+      count = 32'(u_l2.stall_cycles);
+    end
+    for (int i = 0; i < 2; i++) begin
+      send(generator::reference_mix(random_range(4, 12)));
+    end
+    if (write) begin
+      // Every header arrives before the write, so no treelet meets the new format
+      while (!u_bu.idle()) begin
+        core_cycles(1);
+      end
+    end else begin
+      core_cycles(random_range(0, 60));
+    end
+
+    // The access, and the reset in the chosen cycle
+    do begin
+      written_value = {29'b0, 3'(random_range(0, 7))};
+    end while (written_value == 32'h1 || written_value == {29'b0, block_format});
+    u_host.check_latency = 1'b0;
+    fork
+      u_host.access(write, write ? BLOCK_FORMAT : STALL_COUNT, written_value, value, completed);
+      begin
+        @(posedge reg_clk);
+        core_cycles(offset);
+        if (both) begin
+          @(posedge core_clk);
+          #(DRIVE_DELAY_NS);
+          resets_together();
+        end else begin
+          pulse_core_reset(core_reset_cycles, 1'b1);
+        end
+      end
+    join
+    u_host.check_latency = 1'b1;
+    if (!write && completed && value !== count && value !== 32'h0) begin
+      fail($sformatf("%s: read 0x%08h, allowed 0x%08h before the reset and 0x00000000 after it", what, value, count));
+    end
+    if (write) begin
+      reg_read(BLOCK_FORMAT, value);
+      if (value !== 32'h1 && value !== written_value) begin
+        fail($sformatf("%s: BLOCK_FORMAT reads 0x%0h, allowed 0x1 and the written 0x%0h", what, value, written_value));
+      end
+      block_format = value[2:0];
+    end
+    send(generator::small_good(random_range(1, 3)));
+    wait_idle(what, 20_000);
+  endtask
+
+  // Each core_clk cycle of a read and of a write, from the request to the
+  // end of the release, and a few cycles beyond
+  task automatic handshake_reset_sweep(input bit both);
+    int span;
+    for (int write = 0; write < 2; write++) begin
+      handshake_span(write[0], span);
+      note($sformatf("%s reset over a %s of %0d core_clk cycles, %0d offsets", both ? "both" : "core",
+                     write ? "write" : "read", span, span + 8));
+      for (int offset = 0; offset < span + 8; offset++) begin
+        handshake_reset(write[0], both, offset);
+      end
+    end
+    set_format(3'b001);
+    reg_write(LANE_ENABLE, all_lanes);
+  endtask
+
   task automatic test_resets();
     reset_follow_state(0, 0);
     reset_follow_state(1, 1);
@@ -868,6 +1036,9 @@ module bvh_encoder_tb;
     reset_sweep(1);
     reset_sweep(2);
     reset_beat_sweep();
+    resets_from_random_state();
+    handshake_reset_sweep(1'b0);
+    handshake_reset_sweep(1'b1);
     clear_counters();
     for (int i = 0; i < 4; i++) begin
       send(generator::reference_mix(8));
@@ -1400,6 +1571,13 @@ module bvh_encoder_tb;
       seed = 1;
     end
     u_host.trace = $test$plusargs("trace");
+    if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) begin
+      core_reset_cycles = CORE_RESET_MINIMUM;
+    end
+    if (core_reset_cycles < CORE_RESET_MINIMUM) begin
+      note($sformatf("core resets of %0d core_clk cycles, below the minimum of %0d", core_reset_cycles,
+                     CORE_RESET_MINIMUM));
+    end
     seed_random(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name.getc(0)));
     power_up();
 
@@ -1415,6 +1593,10 @@ module bvh_encoder_tb;
       "workload":        test_workload();
       "l2_backpressure": test_l2_backpressure();
       "resets":          test_resets();
+      "handshake_resets": begin
+        handshake_reset_sweep(1'b0);
+        handshake_reset_sweep(1'b1);
+      end
       "malformed":       test_malformed();
       "leaf_split":      test_leaf_split();
       "addresses_links": test_addresses_links();

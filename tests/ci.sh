@@ -40,6 +40,10 @@ step four-state-fault make four-state-fault
 step leaf-latency make leaf-latency
 step leaf-latency-fault make leaf-latency-fault
 
+# Read word hold across core resets at the minimum length, and the fault case
+step bridge-hold make bridge-hold
+step bridge-hold-fault make bridge-hold-fault
+
 # Clock gates closed at rest and collapse busy at work, and the fault cases
 step gate-idle make gate-idle
 step gate-idle-fault make gate-idle-fault
@@ -80,6 +84,11 @@ step equivalence make equiv
 # B0 timing ECO rounds on the routed database, and each round's checks
 step b0-rounds make b0
 step b0-checks make -k b0-checks
+
+# B1 metal-only ECO through detailed routing, its layout check and its
+# equivalence to the patched RTL
+step b1-layout make b1-layout
+step b1-checks make -k b1-checks
 
 # Hand-off views of A0 and B0, each read back
 step views make views

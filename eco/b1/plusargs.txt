@@ -1,0 +1,1 @@
++test=read_clear +seed=3
