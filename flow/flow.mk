@@ -37,10 +37,11 @@ PACKAGE_FILE := $(filter %/bvh_pkg.sv,$(RTL_FILES))
 # ----------------------------------------------------------------------------
 # A stage depends on the digest of its inputs, which is rewritten only when
 # their content or the stage's command changes. Dates alone redo nothing.
+# Each make writes its own temporary file, so that makes that run side by
+# side in the sign-off can digest the same stage.
 define digest
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
