@@ -16,8 +16,8 @@ A second read of the plan added four cases (R2-1 to R2-4), and a read of
 the plan's revision after the first full pass added DR-14 to DR-17. Every
 finding was accepted, and the fix stands in the specification. No
 requirement was eased. Section 3 gives the review of a proposed change of
-the leaf unit, section 4 the review of release 1.1, and section 5 the
-review of release 1.2.
+the leaf unit, section 4 the review of release 1.1, section 5 the review
+of release 1.2, and section 6 the review of the plan for release 1.4.
 
 2. Findings
 ===========
@@ -447,3 +447,83 @@ figures.
      - R12 to R16 leave no edge over the reserve, and the pending row is
        removed. No placement or channel change was made, and the margin
        at that pin edge was not measured.
+
+6. Review of the plan for release 1.4
+=====================================
+
+The plan's revision after release 1.3 puts spare cells into the base of A0
+and B0, raises the core reset's minimum low time, and makes B1's counters
+clear on a read in metal alone. One reading of that revision found DR-18
+to DR-20 and three lesser points, all accepted. The table gives each with
+its fix and the run or test that covers it. The run record of release 1.4
+gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - A spare flip-flop held by dont_touch stops the tree builder, so the
+       A0 rebuild would stop at the clock tree and B0 and B1 would never
+       be built.
+     - high
+     - Every spare is placed fixed. dont_touch is set on the combinational
+       spares, the ties and the tie nets only. The layout check confirms
+       after the tree, after routing and after each B0 round that no spare
+       moved, was resized or rebuffered, or lost its ties.
+     - R17 built through the tree with 193 spare flops. ``make
+       check-layout-cts``, ``check-layout``, each round's check and
+       ``check-layout-fault``, which moves, resizes, unties and rebuffers
+       one spare each
+   * - DR-19
+     - A core reset of 16 cycles that starts just after the core raises
+       ``bridge_ack`` can end before the register side has taken the word
+       and lowered its request. The core then performs the access again
+       and reloads ``bridge_rdata`` near the capture edge, so the word can
+       tear, in every database.
+     - high
+     - The minimum low time of ``core_rst_n`` is 32 ``core_clk`` cycles in
+       every database (specification, section 10.3, 21 cycles at 1.5 GHz
+       before margin and 29 with every synchronizer a cycle late). The
+       interface states that a read pending at a core reset returns the
+       value before or after it.
+     - Bench run ``resets`` at 32 cycles in each cycle of a read and a
+       write. ``make bridge-hold``, and ``bridge-hold-fault``, which fails
+       the read word with 16 cycles on a copy whose acknowledge
+       synchronizer resolves a cycle late
+   * - DR-20
+     - A spare flop outside every chain leaves the logic that a later fix
+       builds on it without scan, and one clocked from the nearest leaf
+       may sit behind a lane's clock gate.
+     - medium
+     - The spare flop is the design's scan flop with D tied low and SE on
+       ``scan_en``, stitched into the chain that passes it, and clocked
+       from ``core_clk`` ahead of every gate.
+     - ``make scan-shift`` through every chain with the spares in it, and
+       the layout check's chain balance and ungated clock of each spare
+       flop (0 behind a gate in R17)
+   * - DR-L1
+     - The plan gave the spare area as a share without deriving it from
+       what was placed.
+     - low
+     - The specification, section 13.1, derives the count and area from
+       R17's placed groups.
+     - Section 13.1 and the place stage's ``spare_tiles.rpt``
+   * - DR-L2
+     - A ``structure`` entry for spare cells in the sign-off configuration
+       would be read as a waiver.
+     - low
+     - None is added. The sign-off command needs none.
+     - The ``structure`` check of R17, which passed with the spares
+   * - DR-L3
+     - Spares spread by a plain lattice would miss the channels in front
+       of the SRAM pin edges, where most of each lane's logic lies.
+     - low
+     - Each tile takes its share by row area, and the lane tiles' lattice
+       covers their channels.
+     - The layout picture of R17, and the place stage's tile report
