@@ -47,9 +47,10 @@ signoff-slack: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only slack,electrical --out $(SIGNOFF_DIR)/slack
 
 # The whole run rebuilds A0, B0 and B1 from the RTL to the GDS and runs
-# the sign-off command on A0. It then runs the B0 and B1 sign-offs side by
-# side, each followed by its own checks, with A0's own checks in a third
-# slot, and fails if any fails.
+# the sign-off command on A0 and its own checks, then the B0 and the B1
+# sign-off, each followed by its own checks, and fails if any fails. The
+# sign-off runs go one at a time, since two side by side at six cores each
+# took the machine's 48 GB and one was killed.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-layout-cts check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
               gate-idle check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault \
@@ -62,7 +63,9 @@ own-checks: $(OWN_CHECKS)
 signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(call round_layout,$(last_round)).gds \
          $(B1_ECO_DIR)/b1.gds $(B1_DESIGN) $(B1_SYNTH_DIR)/synth.v macro-power-views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_J) $(SIGNOFF_RECORD) || status=1; \
-	    $(MAKE) -k -j 3 signoff-b0 signoff-b1 own-checks || status=1; exit $$status
+	    $(MAKE) -k own-checks || status=1; \
+	    $(MAKE) signoff-b0 || status=1; \
+	    $(MAKE) signoff-b1 || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Run record figures
