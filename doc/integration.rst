@@ -14,14 +14,15 @@ Mandala-BVH node encoder: integration notes
 and 12 SRAM macros. One instance sits in each graphics processing cluster,
 beside the cluster's texture tag array, which takes the northeast corner of
 the block's bounding box. Signals route on M2 to M7 inside the block, and M8
-and M9 over it belong to the chip's power grid. Two databases are handed
-over: A0 at 1.44 GHz and B0 at 1.5 GHz, which is A0 after timing ECO rounds
+and M9 over it belong to the chip's power grid. Three databases are
+handed over: A0 at 1.44 GHz, B0 at 1.5 GHz, which is A0 after timing ECO
+rounds, and B1, which is B0 with a change of its counters in metal alone
 (section 8).
 
-Figures in these notes come from the A0 database of run R15, release 1.3,
-at commit d017031. The clock latencies and pin positions were read from it
-by ``make views``, which writes every view in section 9, and the other
-figures are those of the sign-off run R15 within ``make signoff``.
+Figures in these notes come from the A0 database of run R17, release 1.4.
+The clock latencies and pin positions were read from it by ``make views``,
+which writes every view in section 9, and the other figures are those of
+the sign-off run R17 within ``make signoff`` (run record of release 1.4).
 
 2. Outline and pins
 ===================
@@ -31,7 +32,8 @@ figures are those of the sign-off run R15 within ``make signoff``.
 
 The outline is an L. The notch in the northeast corner holds no rows, cells,
 wires or grid on any layer, and the tag array abuts the block on both notch
-edges. The outline was frozen at RTL freeze and is the same in A0 and B0.
+edges. The outline was frozen at RTL freeze and is the same in A0, B0 and
+B1.
 The table gives its figures in um, with the origin at the southwest corner.
 
 ==================== ====================
@@ -146,18 +148,18 @@ measured drop from the feed points, and the chip's grid from its bumps to
 the M8 straps must keep within the rest. Each SRAM is counted as 2.5 mW,
 and the power run reads copies of the macros' timing views without their
 own internal and leakage power, so that no SRAM is counted twice. The table
-gives the figures of the sign-off run R15, at TT.
+gives the figures of the sign-off run R17, at TT.
 
 ============================ ============ ============
 Figure                       VDD          VSS
 ============================ ============ ============
 Limit per rail               2%           2%
-Block's drop, its share      1.41%        1.41%
-Left to the chip             0.59%        0.59%
+Block's drop, its share      1.47%        1.43%
+Left to the chip             0.53%        0.57%
 ============================ ============ ============
 
-The drops are of the 0.7 V supply, 9.9 mV on VDD and 9.9 mV on VSS. The
-block draws 100.5 mW in that run, 30.6 mW of it in the 12 SRAMs.
+The drops are of the 0.7 V supply, 10.3 mV on VDD and 10.0 mV on VSS. The
+block draws 103.7 mW in that run, 30.6 mW of it in the 12 SRAMs.
 
 4. Clocks
 =========
@@ -183,7 +185,7 @@ The port budgets count from the mean clock arrival at the block's
 registers, so the chip must clock its own registers on the block's port
 paths that much after the edge at the block's clock pin. The table gives
 the latency from an ideal edge at the pin, measured by ``make views`` on
-the A0 database of R15 with one corner loaded in each session and the
+the A0 database of R17 with one corner loaded in each session and the
 parasitics extracted from the routed layout. The mean is taken over the
 registers, the earliest and latest arrivals over every clock pin with the
 5% derates, and the last column gives the Liberty models' clock-tree delay
@@ -192,25 +194,26 @@ at an ideal edge, early and late.
 ========= ====== ========== ========== ========== ==================
 Clock     Corner Mean (ps)  Earliest   Latest     Model, early/late
 ========= ====== ========== ========== ========== ==================
-core_clk  SS     413.8      273.7      469.6      288.1 / 447.2
-core_clk  TT     308.6      205.8      347.9      216.6 / 331.3
-core_clk  FF     248.2      166.6      279.5      175.4 / 266.2
-reg_clk   SS     153.3      141.2      166.5      148.7 / 158.5
-reg_clk   TT     113.8      104.8      123.8      110.3 / 117.9
-reg_clk   FF     91.0       83.2       99.7       87.6 / 95.0
+core_clk  SS     419.1      279.7      462.7      294.4 / 440.7
+core_clk  TT     312.0      210.1      345.1      221.2 / 328.6
+core_clk  FF     250.6      168.3      278.9      177.2 / 265.7
+reg_clk   SS     153.4      141.2      166.8      148.6 / 158.9
+reg_clk   TT     113.8      104.7      124.1      110.2 / 118.2
+reg_clk   FF     91.0       83.2       99.9       87.6 / 95.2
 ========= ====== ========== ========== ========== ==================
 
-The earliest ``core_clk`` pin at every corner is the clock pin of lane 1's
-triangle SRAM ``u_ram_0``, which release 1.3 clocks early on purpose. The
-models' early clock-tree delay follows those SRAM pins. The latest pin is
-lane 1's ``tri_rd_data_valid`` register at SS and TT and a register of lane
-1's egress at FF. Each SRAM's arrival is given in section 14 of the
+The earliest ``core_clk`` pin is the clock pin of the staging FIFO's
+``u_ram_0`` at SS and of lane 0's triangle SRAM ``u_ram_2`` at TT and FF,
+which are clocked early on purpose. The models' early clock-tree delay
+follows those SRAM pins. The latest pin is a vertex register of lane 1's
+vertex scan at SS and TT and a block register of lane 0's leaf packer at
+FF. Each SRAM's arrival is given in section 14 of the
 specification. Sign-off drives the clock pin through the
 ``BUFx4_ASAP7_75t_R`` of the constraints and extracts the layout on its own,
-and read a mean ``core_clk`` arrival of 423.2, 315.5 and 253.8 ps at SS, TT and FF in R15. The port registers
-lie within 17.1 ps of the mean in that run, against 33 ps, 5% of the B0
-period. The clock tree is frozen for B0, and B0's own latencies are given in
-the run record of release 1.3 (round E7, run B5).
+and read a mean ``core_clk`` arrival of 427.4, 318.1 and 255.5 ps at SS, TT
+and FF in R17. The port registers lie within 14.1 ps of the mean in that
+run, against 33 ps, 5% of the B0 period. The clock tree is frozen for B0 and
+B1, whose own views hold their latencies.
 
 4.3 Port budgets
 ----------------
@@ -320,7 +323,7 @@ Item                 A0                 B0                 B1
 core_clk period      694.4 ps           666.6 ps           666.6 ps
 ``bu_*`` budgets     312.5 ps           300.0 ps           300.0 ps
 ``l2_*`` budgets     347.2 ps           333.3 ps           333.3 ps
-Netlist and wiring   run R15            A0 with the ECO's  B0 with the
+Netlist and wiring   run R17            A0 with the ECO's  B0 with the
                                         changes            metal ECO's
                                                            changes
 Counters cleared by  a write            a write            a read or a write
@@ -331,17 +334,23 @@ reads a counter and then writes it, and loses the events between the two
 accesses. On B1 a read alone samples and clears a counter, and a write
 still clears it (interface document, section 4.3).
 
-B0's changed-instance count, SLVT share, clock latency and IR drop are
-given in the run record of release 1.3 (round E7, run B5).
+B0's changed-instance count, SLVT share and IR drop, and B1's spare cells
+and rerouted nets, are given in the run record of release 1.4 (round E8,
+runs B6 and M1). The base layers of all three carry 193 spare cell groups
+(specification, section 13.1), whose combinational outputs are left open.
+The SPEF files therefore list about 2,370 drivers without a load, 2,378 in
+A0 and B0 and 2,367 in B1, where 11 spares are in use.
 
 9. Hand-off views
 =================
 
-``make views`` builds the views of both databases into ``build/views/a0``
-and ``build/views/b0``. A0 comes from the final database of the flow and B0
-from the last ECO round under ``build/bvh_encoder_b0``, or from the round
-database that ``B0_LAYOUT`` names, at the 666.6 ps period. The views are built, never
-committed. The table lists them.
+``make views`` builds the views of the three databases into
+``build/views/a0``, ``build/views/b0`` and ``build/views/b1``. A0 comes from
+the final database of the flow, B0 from the last ECO round under
+``build/bvh_encoder_b0``, or from the round database that ``B0_LAYOUT``
+names, and B1 from the metal-only ECO under ``build/bvh_encoder_b1``, both
+at the 666.6 ps period. The views are built, never committed. The table
+lists them.
 
 ============== ============================== =====================================
 View           Files                          Content
@@ -388,6 +397,6 @@ labels are texts and are not counted, since one cell's label lies 63 nm
 below the outline in R8. ``make views-fault`` plants one fault in each kind
 of view and requires each check to fail.
 
-In the CI run on a clean clone of commit d017031, ``make views`` built and
-read back the views of A0 (R15) and B0 (round E7) in 328 seconds at
-3 threads.
+On the layouts of release 1.4, ``make views`` built and read back the views
+of A0 (R17) and B0 (round E8) in 6 min 49 s at 3 threads, beside a sign-off
+run, and those of B1 (M1) in 3 min 10 s.

@@ -1018,34 +1018,32 @@ more than 8 ps from its aim moves to the branch that makes up the
 difference, for up to three passes. Within a lane the earliest branch is
 the root below the lane's clock gate, which bounds how early a lane's SRAMs
 can be. The table gives each SRAM's clock arrival against the mean register
-arrival in the routed A0 database of release 1.3 (run R15), on the
+arrival in the routed A0 database of release 1.4 (run R17), on the
 sign-off run's parasitics, in ps.
 
 ================================== ========== ==========
 SRAMs                              SS         FF
 ================================== ========== ==========
-Lane 0, treelet buffer             -79.9 and  -45.2 and
-                                   -85.0      -49.6
-Lane 0, triangle buffer            -97.4 to   -59.2 to
-                                   -68.3      -36.3
-Lane 1, treelet buffer             -94.9 and  -59.6 and
-                                   -80.0      -49.1
-Lane 1, triangle buffer            -121.0 to  -70.1 to
-                                   -116.8     -66.6
-Staging FIFO                       -75.0 and  -40.1 and
-                                   -72.4      -39.0
+Lane 0, treelet buffer             -90.1 and  -50.9 and
+                                   -99.9      -59.3
+Lane 0, triangle buffer            -116.4 to  -71.8 to
+                                   -88.7      -50.0
+Lane 1, treelet buffer             -84.2 and  -49.6 and
+                                   -90.3      -53.8
+Lane 1, triangle buffer            -89.9 to   -53.6 to
+                                   -87.4      -51.8
+Staging FIFO                       -121.9 and -70.1 and
+                                   -86.9      -49.4
 ================================== ========== ==========
 
-Every SRAM is clocked early. Lane 0's five SRAMs, lane 1's triangle
-SRAMs and the staging FIFO's pair hang on the root below their clock gate,
-the earliest branch of their tree, and lane 0's triangle SRAM ``u_ram_1``
-stays 32 ps short of the aim at SS. An SRAM clocked early meets its 50 ps
-input hold with few or no buffers, and its read data leave that much
-earlier, while its write inputs lose that much setup. In R10 the write
-inputs kept at least 162 ps of setup at SS, and the aim was set against
-that. Sign-off times every SRAM path at each corner with these arrivals,
-and in R15 hold repair put 30 buffers in front of SRAM inputs, against
-2,121 in R10 (run record of release 1.3, sections 2 and 4).
+Every SRAM is clocked early, 84 to 122 ps at SS in R17 against 68 to 121
+ps in R15. An SRAM clocked early meets its 50 ps input hold with few or no
+buffers, and its read data leave that much earlier, while its write inputs
+lose that much setup. In R10 the write inputs kept at least 162 ps of setup
+at SS, and the aim was set against that. Sign-off times every SRAM path at
+each corner with these arrivals, and in R17 hold repair put no buffer in
+front of an SRAM input, against 30 in R15 and 2,121 in R10 (run records of
+releases 1.3 and 1.4).
 
 The port budgets count from the mean clock arrival at the registers, and the
 registers on port paths lie within 33 ps of it, 5% of the B0 period. The
