@@ -55,6 +55,16 @@ R15     signed off   2       18.9      0         12.7      0          0       20
 R16     routed       2       26.5      0         9.3       0          0       20,624 um2   release_1_3
 E7      ECO round 1  2       7.9       0         13.6                 0       20,490 um2   release_1_3
 B5      B0 signed    2       8.6       0         12.7                 0       20,490 um2   release_1_3
+T1      routed       2       24.9      0         12.6      0                               release_1_4
+R17     signed off   2       16.8      0         12.6      0          0       21,005 um2   release_1_4
+T2      routed       2       met       0                   0                               release_1_4
+T3      routed       2       met       0                   1 edge                          release_1_4
+T4      routed       2       met       0                   0          0                    release_1_4
+T5      routed       2       met       0                   0                               release_1_4
+T6      clock tree   2       met       0                                                   release_1_4
+E8      ECO round 1  2       11.4      0         13.1                 0       21,006 um2   release_1_4
+B6      B0 signed    2       11.4      0         13.1                 0       21,006 um2   release_1_4
+M1      B1 signed    2       11.4      0         13.1                 0       21,006 um2   release_1_4
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
 Runs E0 to E3 are timed at the B0 period of 666.6 ps, E0 on the routed
@@ -88,12 +98,27 @@ slack check for its WNS and hold. R10 is R9 with the staging pair lowered
 timer, and B4 the B0 sign-off of E6 (run record: closure and sign-off of
 release 1.2).
 
-R11 to R16 are release 1.3, each on release 1.2's floorplan and frozen
-pins. R11, R12 and R16 were judged by the sign-off command's slack,
-electrical, clocks and power checks alone, R13's WNS, TNS and hold are the
-route stage's in the router's timer, with hold not measured, and R15 is the release layout. R14,
-R15's layout with its SRAM feed nets named as their buffers, is not listed,
-since the power check's netlist reader refused it. R16 held the tree
-builder's clusters to 12 registers and was not committed. E7 is ECO round
-1 on R15 in the router's timer at 666.6 ps, and B5 the B0 sign-off of E7
-(run record: hold cell recovery and sign-off of release 1.3).
+R11 to R16 are release 1.3, each on release 1.2's floorplan and frozen pins.
+R11, R12 and R16 were judged by the sign-off command's slack, electrical,
+clocks and power checks alone, R13's WNS, TNS and hold are the route stage's
+in the router's timer, with hold not measured, and R15 is the release
+layout. R14, R15's layout with its SRAM feed nets named as their buffers, is
+not listed, since the power check's netlist reader refused it. R16 held the
+tree builder's clusters to 12 registers and was not committed. E7 is ECO
+round 1 on R15 in the router's timer at 666.6 ps, and B5 the B0 sign-off of
+E7 (run record: hold cell recovery and sign-off of release 1.3).
+
+R17 to M1 are release 1.4. Each A0 layout carries the spare cell groups, and
+the cell areas of R17, E8, B6 and M1 hold their 256.1 um2. T1 placed 144
+groups from one lattice for the block and was judged by the sign-off
+command's slack and electrical checks, and R17 is the release layout. T2 to
+T4 varied the tree builder's leaves on R17's placement, T5 left out the
+spare flops and T6, which stopped after the clock tree, placed the spares
+movable. Their WNS is the flow's in the router's timer, with hold not
+measured and the router's DRC kept for T4 alone. None of them was committed. E8 is ECO round 1 on R17,
+with the sign-off command's slack check at 666.6 ps, B6 the B0 sign-off of
+E8, and M1 the B1 database, built from E8 by the metal-only ECO and signed
+off with its own configuration (run record: spare cells, the B1 metal-only
+ECO and release 1.4). Runs of the B1 database take the prefix M, since B1
+names a run of release 1.0 above.
+
