@@ -82,14 +82,11 @@ b1-synth: $(B1_SYNTH_DIR)/synth.v
 # ----------------------------------------------------------------------------
 # Equivalence to the patched RTL
 # ----------------------------------------------------------------------------
-# tools/equiv.mk proves a netlist against the RTL list and the synthesis
-# hints of A0, so the two B1 proofs set both for their own targets alone.
-$(B1_DIR)/synth_equiv/equiv.pass $(B1_DIR)/equiv/equiv.pass: private SYNTH_DIR := $(B1_SYNTH_DIR)
-$(B1_DIR)/synth_equiv/equiv.pass $(B1_DIR)/equiv/equiv.pass: private RTL_FILES := $(B1_RTL_FILES)
+# Both B1 proofs take the patched RTL and the hints of its synthesis.
 
 # Patched synthesis
 $(B1_DIR)/synth_equiv/equiv.pass: $(B1_SYNTH_DIR)/synth.v tools/equiv.sh
-	$(call equiv_proof,$(B1_SYNTH_DIR)/synth.v,$(B1_DIR)/synth_equiv)
+	$(call equiv_proof,$(B1_SYNTH_DIR)/synth.v,$(B1_DIR)/synth_equiv,$(B1_SYNTH_DIR),$(B1_RTL_FILES))
 
 b1-synth-equiv: $(B1_DIR)/synth_equiv/equiv.pass
 
@@ -99,7 +96,7 @@ $(B1_DIR)/equiv/inputs.sha256: $(B1_NETLIST) $(B1_SYNTH_DIR)/synth.v FORCE
 	$(call digest,$(B1_NETLIST) $(B1_SYNTH_DIR)/synth.v tools/equiv.sh,$(B1_NETLIST))
 
 $(B1_DIR)/equiv/equiv.pass: $(B1_DIR)/equiv/inputs.sha256
-	$(call equiv_proof,$(B1_NETLIST),$(B1_DIR)/equiv)
+	$(call equiv_proof,$(B1_NETLIST),$(B1_DIR)/equiv,$(B1_SYNTH_DIR),$(B1_RTL_FILES))
 
 b1-equiv: $(B1_DIR)/equiv/equiv.pass
 

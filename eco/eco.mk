@@ -82,13 +82,13 @@ check-round$(1)-route: export CORE_PERIOD = $(B0_PERIOD)
 check-round$(1)-route: $(call round_layout,$(1)).odb $(FLOORPLAN_DIR)/outline.tcl
 	@$$(call gate,$$<,$(SDC_FUNC),$(SDC_SHIFT),$(call round_dir,$(1)),$(PENDING_FILE))
 
-# Equivalence of the round's netlist to the RTL, with scan held off
+# Equivalence of the round's netlist to the A0 RTL, with scan held off
 equiv-round$(1): $(call round_dir,$(1))/equiv/equiv.pass
 
 $(call round_dir,$(1))/equiv/equiv.pass: private TOOL_THREADS = $(ECO_THREADS)
 
 $(call round_dir,$(1))/equiv/equiv.pass: $(call round_layout,$(1)).v $(SYNTH_DIR)/synth.v tools/equiv.sh
-	$$(call equiv_proof,$(call round_layout,$(1)).v,$(call round_dir,$(1))/equiv)
+	$$(call equiv_proof,$(call round_layout,$(1)).v,$(call round_dir,$(1))/equiv,$(SYNTH_DIR),$(RTL_FILES))
 endef
 
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
