@@ -53,8 +53,8 @@ synchronizer (``sync_2ff``) and every reset synchronizer (``rst_sync``).
 =========
 
 The number of lanes is the package parameter ``LANES`` (2 to 5). Each lane
-holds five SRAMs, and the staging FIFO holds two more. The plan set
-``LANES`` to the value whose synthesized cell count comes nearest 80,000.
+holds five SRAMs, and the staging FIFO holds two more. ``LANES`` is set to
+the value whose synthesized cell count comes nearest 80,000.
 
 The sweep below was synthesized from the same RTL at the slow corner, with
 registers kept, scan-ready flops and clock gates inferred. Each register

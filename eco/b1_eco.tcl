@@ -4,9 +4,9 @@
 # ============================================================================
 
 # B1 clears each of the five counters on any access to its address, and
-# the clearing cycle's events count in the new value (architecture and
-# implementation plan, section 14.2). The change is wired from spare cells and from inputs of existing
-# cells. No cell is added, removed, moved or resized.
+# the clearing cycle's events count in the new value (specification,
+# section 17.2). The change is wired from spare cells and from inputs of
+# existing cells. No cell is added, removed, moved or resized.
 set eco_dir [file dirname [file normalize [info script]]]
 set ::CORE_PERIOD $::env(CORE_PERIOD)
 set corners {slow fast}

@@ -94,18 +94,18 @@ top rail at the spacing of wide metal.
 4. Trial of a placed trunk
 ==========================
 
-The plan places a trunk of buffers from the clock pin to one tap per tile,
-with each lane's clock gate at its tap, and has the tree builder build below
-each tap. Trial T1 did that on the placed database of R2: a root buffer at
-the pin, a tap buffer at the middle of each of the four tiles, every sink
-of the pin moved to its tile's tap, and trees built on the four tap nets and
-on every net behind a clock gate. The tree builder then balanced each of
-those nets alone. The trees behind the gates ended 39 to 145 ps below their
-gates, and the registers of ``core_clk`` arrived between 163.1 and 799.5 ps,
-636 ps apart, with WNS -268.8 ps and TNS -94.2 ns before repair against
--251.5 ps and -18.1 ns for the single tree of R2. R2 therefore keeps the
-tree builder's single tree under its 25 ps bound, and the placed trunk stays
-open.
+The clock structure that the specification then gave placed a trunk of
+buffers from the clock pin to one tap per tile, with each lane's clock gate
+at its tap, and had the tree builder build below each tap. Trial T1 did that
+on the placed database of R2: a root buffer at the pin, a tap buffer at the
+middle of each of the four tiles, every sink of the pin moved to its tile's
+tap, and trees built on the four tap nets and on every net behind a clock
+gate. The tree builder then balanced each of those nets alone. The trees
+behind the gates ended 39 to 145 ps below their gates, and the registers of
+``core_clk`` arrived between 163.1 and 799.5 ps, 636 ps apart, with WNS
+-268.8 ps and TNS -94.2 ns before repair against -251.5 ps and -18.1 ns for
+the single tree of R2. R2 therefore keeps the tree builder's single tree
+under its 25 ps bound, and the placed trunk stays open.
 
 5. R2 sign-off
 ==============
@@ -199,6 +199,6 @@ Mutants                        90% general, 90% control
 Cells placed, logic            118,000 placed, 95,816 logic
 ============================== ============================================
 
-Two items of the plan stay open and stand in ``signoff/pending``: the one
+Two items stay open and stand in ``signoff/pending``: the one
 gcell edge over the global routing reserve (section 2) and the placed clock
 trunk (section 4).

@@ -52,8 +52,9 @@ S3), which removed most hold multiplexers.
 4. Outcome
 ==========
 
-The plan sets ``LANES`` to the count nearest 80,000 cells. S5 to S7 give
-93,386 at 2 lanes, 133,807 at 3 and 175,518 at 4, so ``LANES`` is 2, with 12
-SRAMs. Sign-off on this machine fits about 110,000 cells, which 4 lanes would
-also exceed. A lane is still about 41,000 cells against the plan's 17,000,
-and that gap stays open as a weakness of the plan's estimate.
+The specification (section 2) sets ``LANES`` to the count nearest 80,000
+cells. S5 to S7 give 93,386 at 2 lanes, 133,807 at 3 and 175,518 at 4, so
+``LANES`` is 2, with 12 SRAMs. Sign-off on this machine fits about 110,000
+cells, which 4 lanes would also exceed. A lane is still about 41,000 cells
+against the 17,000 estimated before the RTL was written, and that gap stays
+open as a weakness of the estimate.

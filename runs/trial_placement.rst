@@ -28,10 +28,10 @@ P3      2       336.7 x 240.3  96,147     0         0           6.2%    57.0%
 The failing paths were logic depth in the RTL, not wire. They held 450 to
 620 ps of logic in the area-key stage 2 to 3, the leaf unit's placement
 pointer into its field stage, the vertex scan, the quantizer and the
-collapse read address, against the plan's 475 to 490 ps. Synthesis also
-missed the clock by 242 ps on the L2 holding pair's select, which drives
-554 multiplexer bits. Lanes spilled out of their tiles, with 57 to 82% of
-each lane's cells in its own tile.
+collapse read address, against the stage budgets of 475 to 490 ps (design
+review, DR-5). Synthesis also missed the clock by 242 ps on the L2 holding
+pair's select, which drives 554 multiplexer bits. Lanes spilled out of their
+tiles, with 57 to 82% of each lane's cells in its own tile.
 
 3. P2 at two lanes
 ==================

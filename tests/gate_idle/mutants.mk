@@ -1,6 +1,6 @@
 # ============================================================================
 # mutants.mk
-# Gate check against the surviving clock gate mutants
+# Gate check against the surviving gate and busy mutants
 # ============================================================================
 
 # Reads GATE_IDLE_DIR and gate_idle_run of tests/gate_idle/gate_idle.mk, so
@@ -9,7 +9,7 @@
 # Each target applies one mutant that sign-off's mutant run leaves alive to a
 # copy of the RTL, and passes only when the gate check fails on that copy
 # with exactly the listed kinds of error.
-GATE_MUTANTS := gate-idle-mutant-1 gate-idle-mutant-2 gate-idle-mutant-3
+GATE_MUTANTS := gate-idle-mutant-1 gate-idle-mutant-2 gate-idle-mutant-3 gate-idle-mutant-4
 
 .PHONY: gate-idle-mutants $(GATE_MUTANTS)
 
@@ -30,6 +30,15 @@ GATE_MUTANT_3_TEXT   := stall_event inverted in the arbiter's busy
 GATE_MUTANT_3_FILE   := out_arb.sv
 GATE_MUTANT_3_EDIT   := s/^\( *| node_event | block_event | \)stall_event;$$/\1~stall_event;/
 GATE_MUTANT_3_ERRORS := arbiter gate open
+
+# Lane 1's collapse busy held at 0 but for its read and node terms. Every
+# lane shares collapse.sv, so the edited line sets a flag in lane 1's
+# instance alone by an upward hierarchical name, and only that instance loses
+# the three terms.
+GATE_MUTANT_4_TEXT   := lane 1's collapse busy held at 0
+GATE_MUTANT_4_FILE   := collapse.sv
+GATE_MUTANT_4_EDIT   := s/^\( *\)\(assign busy = \)\(state != IDLE || ready != 2.b00 || leaf_used != 5.d0\)\( || rd_valid || node_valid;\)$$/\1logic mutant_lane = 0; initial gen_lane[1].u_lane.u_collapse.mutant_lane = 1; \2(!mutant_lane \&\& (\3))\4/
+GATE_MUTANT_4_ERRORS := lane 1 collapse not busy while it holds a treelet
 
 gate-idle-mutants: $(GATE_MUTANTS)
 
