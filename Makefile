@@ -17,6 +17,7 @@ include eco/b1.mk
 include eco/b1_route.mk
 include flow/views.mk
 include flow/hold_buffers.mk
+include flow/clock_leaves.mk
 
 CONFIG      := signoff/bvh_encoder.toml
 SIGNOFF_DIR := build/signoff

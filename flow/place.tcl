@@ -9,6 +9,15 @@ source $flow_dir/tiles.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
 
+# Spare groups
+# Fixed before global placement, so that placement flows around them. Groups
+# dropped onto a placement that legalization then cleared around gave the
+# clock tree 3,769 buffers in place of 2,263 (run record of release 1.5).
+source $::env(OUTLINE_FILE)
+set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y $outline_lanes]
+place_spare_groups $tiles $spare_pitch $macro_halo $spare_pin_band $spare_flavour $stage_dir/spares.rpt
+report_spare_tiles $tiles $stage_dir/spares.rpt $stage_dir/spare_tiles.rpt
+
 # Global placement
 # SLVT stays out of buffering and sizing for slew and load, and is kept for
 # the late paths that timing repair finds.
@@ -27,13 +36,6 @@ if {$tile_regions} {
     global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 }
 
-# Spare groups
-# Placed on the global placement, so that the scan stitch below takes each
-# spare flop into the chain that passes it.
-source $::env(OUTLINE_FILE)
-set tiles [outline_tiles $outline_width $outline_height $notch_x $notch_y $outline_lanes]
-place_spare_groups $tiles $spare_pitch $macro_halo $spare_pin_band $spare_flavour $stage_dir/spares.rpt
-report_spare_tiles $tiles $stage_dir/spares.rpt $stage_dir/spare_tiles.rpt
 estimate_parasitics -placement
 report_stage global_place
 

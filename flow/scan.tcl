@@ -243,7 +243,10 @@ proc clock_ancestors {net} {
 # from the root, and siblings run from the latest to the earliest arrival at
 # the fast corner. A window stays local, so the chain's wire grows little.
 # The first and last flop of each chain, next to its scan pins, stay in
-# place.
+# place. The spare flops hang on ungated leaves among gated ones, so each
+# chain takes its spares in one run ahead of its last flop, from the latest
+# to the earliest arrival, which needs hold buffers only where the run
+# begins and ends.
 proc reorder_scan_chains {chains window} {
     set block [ord::get_db_block]
     for {set chain 0} {$chain < $chains} {incr chain} {
@@ -256,7 +259,12 @@ proc reorder_scan_chains {chains window} {
         if {[llength $flops] < 3} continue
 
         set leaves {}
+        set spares {}
         foreach flop [lrange $flops 1 end-1] {
+            if {[string match spare_* [$flop getName]]} {
+                lappend spares [list [rise_arrival "[$flop getName]/CLK" fast] $flop]
+                continue
+            }
             dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
         }
         set names [dict keys $leaves]
@@ -272,7 +280,8 @@ proc reorder_scan_chains {chains window} {
                 lappend sorted {*}[dict get $leaves [lindex $entry 2]]
             }
         }
-        set order [concat [lindex $flops 0] $sorted [lindex $flops end]]
+        set spares [lmap entry [lsort -real -decreasing -index 0 $spares] { lindex $entry 1 }]
+        set order [concat [lindex $flops 0] $sorted $spares [lindex $flops end]]
 
         set breaks 0
         for {set index 1} {$index < [llength $order]} {incr index} {
