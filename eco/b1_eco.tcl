@@ -406,8 +406,8 @@ foreach counter $counters {
     set reset_or_clear [expr {$reset | $clear}]
     dict set clear_nets $counter [nets_of_word $cone_list $reset_or_clear]
     dict set kept_nets $counter [nets_of_word $cone_list [expr {$reset_or_clear ^ $sim_mask}]]
-    if {![llength [dict get $clear_nets $counter]] || ![llength [dict get $kept_nets $counter]]} {
-        error "b1: no reset-or-clear net of the $counter count"
+    if {![llength [dict get $kept_nets $counter]]} {
+        error "b1: no inverted reset-or-clear net of the $counter count"
     }
 }
 
@@ -594,7 +594,8 @@ if {[llength $clear_pins] < [llength $counters]} {
 
 # Counted events: the low register of each gated counter takes the event
 # on a clear. Its data cell keeps only the reset, and its count input goes
-# through a spare OA21, (clear or count inverted) and event.
+# through a spare OA21, (clear or count inverted) and event. Where repair
+# left only the inverted reset-or-clear, a spare inverter makes it.
 set first_bit_pins {}
 foreach counter $counters {
     if {[dict get $clock_gates $counter] eq ""} continue
@@ -646,7 +647,13 @@ foreach iterm $clear_pins {
 foreach entry $first_bit_pins {
     lassign $entry counter data_cell kept_pin count_pin count_net event_nets inverted_event_nets
     set or_and [take_spare {or_and} $data_cell "$counter count bit 0, event on a clear"]
-    set clear_net [nearest_net [dict get $clear_nets $counter] $or_and]
+    if {[llength [dict get $clear_nets $counter]]} {
+        set clear_net [nearest_net [dict get $clear_nets $counter] $or_and]
+    } else {
+        set inverter [take_spare {inverter} $or_and "$counter reset or clear"]
+        move_pin [lindex [input_iterms $inverter] 0] [nearest_net [dict get $kept_nets $counter] $inverter]
+        set clear_net [spare_output $inverter b1_${counter}_clear]
+    }
     if {[llength $event_nets]} {
         set event_net [nearest_net $event_nets $or_and]
     } else {
