@@ -14,6 +14,11 @@ SCAN_FAULT_CHAIN   ?= 5
 SIM_THREADS        ?= 4
 
 SIM_OPTIONS    = -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# Every register of one module and its instances starts at a drawn value.
+#   $(call random_start,SEED,MODULE)
+random_start   = --two-state=random:$(1) --two-state-module $(2)
+
 SRAM_MODELS    = $(wildcard model/sram/*.sv)
 CELL_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_COPIES    = $(SIM_DIR)/cells
