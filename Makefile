@@ -12,6 +12,7 @@ include tests/leaf_latency/leaf_latency.mk
 include tests/gate_idle/gate_idle.mk
 include tests/gate_idle/collapse_fault.mk
 include tests/bridge_hold/bridge_hold.mk
+include tests/assertions/assertions.mk
 include eco/eco.mk
 include eco/b1.mk
 include eco/b1_route.mk
@@ -56,7 +57,7 @@ signoff-slack: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds macro-power-views
 OWN_CHECKS := check-floorplan check-layout-cts check-layout check-route scan-shift four-state four-state-netlist leaf-latency \
               gate-idle check-floorplan-fault check-layout-fault check-route-fault scan-shift-fault \
               four-state-fault leaf-latency-fault gate-idle-fault gate-idle-collapse-fault gate-idle-mutants \
-              bridge-hold bridge-hold-fault
+              bridge-hold bridge-hold-fault assertion-hold assertion-fault
 SIGNOFF_RECORD ?=
 
 own-checks: $(OWN_CHECKS)

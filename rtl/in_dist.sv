@@ -452,9 +452,20 @@ module in_dist
     end
   end
 
+  // Reset seen
+  // The flag is of a two-state type, so it starts at 0 even from a random
+  // start state. Only the checks read it, so synthesis drops it.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Skid never overflows
   always @(posedge clk) begin
-    if (~rst) begin
+    if (~rst & reset_seen) begin
       assert (~(beat_valid & tail_valid_after_pop));
     end
   end

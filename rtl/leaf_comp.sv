@@ -1164,8 +1164,19 @@ module leaf_comp
   // Checks
   // ==========================================================================
 
+  // Reset seen
+  // The flag is of a two-state type, so it starts at 0 even from a random
+  // start state. Only the checks read it, so synthesis drops it.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (tri_rd_data_valid == tag_read[2])
         else $error("leaf_comp: triangle data without a matching read");
       assert (!(leaf_valid && !leaf_link && (leaf_count == 3'd0 || leaf_count > 3'd4)))
@@ -1197,7 +1208,7 @@ module leaf_comp
     follow = !rst && lone_quiet && !(formed && field_valid && advance) && (lone_read || age != 0);
     age = int'(follow) * (int'(lone_read) + int'(!lone_read) * (age + 1));
     formed = follow && !lone_read && (formed || record_pop);
-    assert (age < 12)
+    assert (!reset_seen || age < 12)
       else $error("leaf_comp: lone one-triangle leaf over 12 cycles");
   end
 

@@ -153,12 +153,23 @@ module leaf_pack (
   // Checks
   // ==========================================================================
 
+  // Reset seen
+  // The flag is of a two-state type, so it starts at 0 even from a random
+  // start state. Only the checks read it, so synthesis drops it.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst && advance && field_valid) begin
+    if (!rst && reset_seen && advance && field_valid) begin
       assert (offset_next <= 11'd1024)
         else $error("leaf_pack: field passes the end of the block");
     end
-    if (!rst && field_close) begin
+    if (!rst && reset_seen && field_close) begin
       assert (!blk_valid || field_valid)
         else $error("leaf_pack: a moved piece finds a closed line");
     end

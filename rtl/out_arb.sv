@@ -471,9 +471,20 @@ module out_arb
   assign busy = arb_valid | spare_valid | fifo_any | (hold_valid != 2'b00)
               | node_event | block_event | stall_event;
 
+  // Reset seen
+  // The flag is of a two-state type, so it starts at 0 even from a random
+  // start state. Only the checks read it, so synthesis drops it.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Grant and paths
   always @(posedge clk) begin
-    if (~rst) begin
+    if (~rst & reset_seen) begin
       assert ((rec_ready & (rec_ready - 1'b1)) == '0);
       assert (grant == rec_ready);
       assert (~(take & spare_valid));

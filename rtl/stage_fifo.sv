@@ -329,9 +329,20 @@ module stage_fifo
 
   assign busy = ~empty | ram_ce;
 
+  // Reset seen
+  // The flag is of a two-state type, so it starts at 0 even from a random
+  // start state. Only the checks read it, so synthesis drops it.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Port use
   always @(posedge clk) begin
-    if (~rst) begin
+    if (~rst & reset_seen) begin
       assert (~(read & write));
       assert (~(read & ~waiting));
       assert (~(read & drop));

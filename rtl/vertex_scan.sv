@@ -634,8 +634,19 @@ module vertex_scan (
   // Checks
   // ==========================================================================
 
+  // Reset seen
+  // The flag is of a two-state type, so it starts at 0 even from a random
+  // start state. Only the checks read it, so synthesis drops it.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(in_valid && wait_valid))
         else $error("vertex_scan: a triangle arrived over one still waiting");
       assert (used <= 5'(ENTRIES) && record_used <= 4'(RECORDS))

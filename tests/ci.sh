@@ -44,6 +44,10 @@ step leaf-latency-fault make leaf-latency-fault
 step bridge-hold make bridge-hold
 step bridge-hold-fault make bridge-hold-fault
 
+# RTL assertions from a random start, and the fault case
+step assertion-hold make assertion-hold
+step assertion-fault make assertion-fault
+
 # Clock gates closed at rest and collapse busy at work, and the fault cases
 step gate-idle make gate-idle
 step gate-idle-fault make gate-idle-fault
