@@ -133,7 +133,7 @@ Database   Cleared by                   Event of the clearing cycle
 ========== ============================ ===================================
 A0, B0     a write of any value         lost
 B1         a read, or a write of any    counted in the new value, 0 or 1,
-           value                        and 0 to 3 for ``ERROR_COUNT``
+           value                        and 0 to 2 for ``ERROR_COUNT``
 ========== ============================ ===================================
 
 In A0 and B0 a host samples a counter by reading it and then writing it.
@@ -143,6 +143,55 @@ on ``reg_clk`` that writes at once (specification, section 17.1). In B1 a
 read alone samples and clears a counter, and the reads of a run add up to
 the exact total of its events. A read or write of any other address clears
 no counter in any database.
+
+``ERROR_COUNT`` gains at most 2 in one cycle, one for an error found at the
+input and one for a treelet dropped by a lane, because the two lanes never
+drop a treelet in the same cycle (specification, section 17.2).
+
+4.4 Reads cut by a reset
+------------------------
+
+A read is cut when a reset meets it after the host has raised ``reg_req``
+and before the host has seen ``reg_ack``. A read that meets a core reset
+completes with the word of an access before or after the reset. A
+register-port reset ends the read, and the host gets no acknowledge for it.
+In B1 the read's access edge, where the core side performs it, also clears
+the counter. Which outcome of each cut occurs is free. The word returned
+always comes from exactly one access, as long as ``core_rst_n`` is held low
+for at least its minimum of 32 ``core_clk`` cycles (specification, sections
+10.2 and 10.3).
+
+The table gives every outcome of a cut read of a counter, with what the
+counter holds afterwards. "From an edge" includes the event of the cycle
+that ends at that edge. A core reset clears every counter in every
+database.
+
+============= =========== ==================== =================== ====================
+Reset         Access edge Word returned        Counter afterwards  Counter afterwards
+                                               in A0 and B0        in B1
+============= =========== ==================== =================== ====================
+core          before the  the count at the     the events from the the events from the
+              reset       access edge          end of the reset    end of the reset
+core          after the   the count from the   the events from the the events from the
+              reset       end of the reset to  end of the reset    read's access edge
+                          the access edge
+register port performed   none                 unchanged           the events from the
+                                                                   read's access edge,
+                                                                   and the count before
+                                                                   it is lost
+register port none        none                 unchanged           unchanged
+both together either      none                 the events from the the events from the
+                                               end of the core     end of the core
+                                               reset               reset
+============= =========== ==================== =================== ====================
+
+An access whose edge falls before a core reset, and whose acknowledge the
+register side has not yet taken when the reset lowers it, is performed again
+after the reset. Its word is then the count from the end of the reset, as in
+the second row. A register-port reset that reaches the port before the
+request has passed to the core side leaves the read unperformed. A read of
+any other register returns the value before or after a core reset in the
+same way and changes nothing.
 
 5. Shared resources
 ===================
@@ -173,15 +222,9 @@ or states that the order is free.
   reset leaves the old or the new value, and which one is free.
 * A read pending on the register port when a core reset arrives returns
   either the value before the reset or the value after it, and which one is
-  free. For a counter the value after the reset is the count from the end
-  of the reset to the access. The word always comes from one access, as
-  long as ``core_rst_n`` is held low for at least its minimum of 32
-  ``core_clk`` cycles (specification, sections 10.2 and 10.3).
-* In B1 a read of a counter cut by a register-port reset either clears the
-  counter without returning its count, so that the count is lost, or leaves
-  the counter untouched, and which one is free. The host gets no
-  acknowledge for the read in either case. In A0 and B0 such a read changes
-  no counter.
+  free. A read cut by a register-port reset returns nothing, and in B1 it
+  either clears its counter or leaves it untouched, and which one is free.
+  Section 4.4 gives every outcome and what the counter holds after each.
 * A core reset that arrives between the two beats of a record may leave the
   first beat alone on ``l2_``. The L2 side drops records written during a
   core reset.

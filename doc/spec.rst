@@ -600,7 +600,7 @@ margin rests on an alignment that only a sample within 1.2 ps of C5
 reaches. A register port clocked slower than 4 ns needs the count at its
 own period. With the minimum held, a read pending at a core reset returns
 the word of exactly one access, taken either before the reset or after it
-(interface document, section 5).
+(interface document, section 4.4).
 
 11. Lane rate
 =============
@@ -1131,10 +1131,10 @@ At 1.5 GHz the gap is 61 cycles only when x is within a few picoseconds of
 0 and y of T_c, so nearly every sample loses 61 cycles of events.
 
 An event is a treelet, a node record, a leaf block or a stall cycle, and
-``ERROR_COUNT`` can gain up to three in a cycle, so a sample of the stall
-count during back-pressure can lose up to 62 counts at 1.5 GHz. The counts
-of a run then fall short of its totals by an amount that depends on the
-traffic, which is the reason for B1.
+``ERROR_COUNT`` can gain up to two in a cycle (section 17.2), so a sample
+of the stall count during back-pressure can lose up to 62 counts at
+1.5 GHz. The counts of a run then fall short of its totals by an amount
+that depends on the traffic, which is the reason for B1.
 
 17.2 Counters in B1
 -------------------
@@ -1144,7 +1144,7 @@ In B1 an access of any kind to ``TREELET_COUNT``, ``NODE_COUNT``,
 its access edge, the core edge at which the core side raises its acknowledge
 and, for a read, loads ``bridge_rdata``. The counter's new value is the
 event of the cycle that ends at that edge, 0 or 1, and for ``ERROR_COUNT``
-that cycle's increment of 0 to 3. A read returns the events of the cycles
+that cycle's increment of 0 to 2. A read returns the events of the cycles
 that end at the previous clearing edge and at every edge after it, up to but
 not including its own access edge. The reads of a run therefore add up to
 the exact total of its events, with none lost and none counted twice. A
@@ -1160,6 +1160,16 @@ make applies to a copy of the sources. The reference model covers records
 and leaf blocks alone and holds no register or counter, so B1 needs no
 change to it.
 
+``ERROR_COUNT`` gains at most 2 in one cycle. ``csr`` adds the input's
+error and the drop of each lane, but the two lanes never drop a treelet in
+the same cycle. A lane drops a treelet a fixed number of cycles after the
+treelet's last beat reaches it, and lane 1 reads the distribution bus one
+stage after lane 0. The last beats of two treelets leave ``in_dist`` at
+least two cycles apart, since each treelet sent to a lane brings a header
+and at least one node beat, so the drops of the two lanes are at least one
+cycle apart. The three-bit increment in ``csr`` therefore never reaches 3
+with two lanes.
+
 A core reset clears every counter, as in A0 and B0. The outcomes of a read
 that meets a core reset or a register-port reset are given in the interface
-document, section 5.
+document, section 4.4.
