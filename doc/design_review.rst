@@ -527,3 +527,83 @@ gives the figures.
      - Each tile takes its share by row area, and the lane tiles' lattice
        covers their channels.
      - The layout picture of R17, and the place stage's tile report
+
+7. Review of release 1.4
+========================
+
+The review of release 1.4 found one regression, one rise in hold buffers
+and five lesser points, and building B1 again on the new B0 found one more.
+All are accepted. The table gives each with its fix and the run or test
+that covers it. The run record of release 1.5 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - A0's clock tree grew from 2,263 buffers in R15 to 3,769 in R17, and
+       its clock power from 16.5 to 19.5 mW, with no cause found.
+     - medium
+     - The spare groups are fixed before the first global placement, so
+       that placement flows around them. Dropped onto the finished
+       placement, they moved the tree builder to small leaves everywhere.
+     - Controls C1 and C2, which rebuild R15's layout byte for byte, the
+       leaf comparison of ``make clock-leaves``, and R19
+   * - DR-22
+     - The spare flops sit on ungated leaves between flops on gated
+       leaves, and their scan links took 214 hold buffers in R17.
+     - low
+     - Each chain takes its spare flops in one run ahead of its last flop,
+       from the latest to the earliest clock arrival.
+     - R19's hold buffer count by class, and the layout check's chain
+       balance
+   * - DR-L4
+     - The RTL assertions fired at the first edge from a random start
+       state, and the bench still passed, so a true failure could be
+       missed in the same way.
+     - low
+     - Each module holds its checks off until it has seen the core reset,
+       and a failed assertion fails the run.
+     - ``make assertion-hold`` from random starts, and
+       ``assertion-fault``, which inverts one check on a copy
+   * - DR-L5
+     - B1's ``read_clear`` met ``ERROR_COUNT`` increments of two in a
+       clearing cycle only by chance, and ``BLOCK_COUNT``'s event at 1 of
+       12 offsets.
+     - low
+     - The run places each counter's event at 12 offsets around the
+       clearing edge, and error increments of one and two at the edge,
+       and fails if any case is short. An increment of three cannot occur
+       with two lanes (specification, section 17.2). The interface,
+       section 4.4, gives every outcome of a cut read.
+     - B1's bench run ``read_clear``, 60 of 60 offsets and 3 of 3
+       increment cases
+   * - DR-L6
+     - The fourth mutant survivor, lane 1's collapse busy held at 0, was
+       not run against the gate check.
+     - low
+     - ``gate-idle-mutant-4`` applies it to lane 1 alone.
+     - The gate check fails on it with the collapse busy error alone
+   * - DR-L7
+     - The B1 ECO script cited a document that the project does not hold.
+     - low
+     - It cites the specification, section 17.2.
+     - None needed
+   * - DR-L8
+     - The equivalence proof read A0's hints and RTL list, which B1's
+       targets overrode.
+     - low
+     - Each configuration passes its own synthesis folder and RTL list.
+     - The proofs of A0, B0 round 1, B1's synthesis and B1's netlist
+   * - DR-L9
+     - On the new B0 the layout held the node count's reset-or-clear term
+       only in inverted form, and the B1 ECO stopped.
+     - low
+     - A spare inverter makes the term, as the script already did for an
+       inverted event or increment.
+     - M2, with 12 spares used and its proof and layout check passing

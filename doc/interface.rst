@@ -81,16 +81,16 @@ The port is a four-phase handshake in the ``reg_clk`` domain.
 4. A new request may start once ``reg_ack`` is 0.
 
 Counting the first ``reg_clk`` edge that samples ``reg_req`` high as edge 1,
-``reg_ack`` rises after edge 6 and no later than edge 12. A register read returns the value at one ``core_clk`` edge
-during the access.
+``reg_ack`` rises after edge 6 and no later than edge 12. A register read
+returns the value at one ``core_clk`` edge during the access.
 
 4.2 Register map
 ----------------
 
 Addresses are word addresses. An address that the table does not name reads
 0 and ignores writes, and so does a bit that a register does not name. Only
-write data bits 0 to 2 are ever stored. The columns give the access type and the value after a
-core reset.
+write data bits 0 to 2 are ever stored. The columns give the access type and
+the value after a core reset.
 
 ======= ================ ====== ========= =============================================
 Addr    Name             Type   Reset     Bits

@@ -435,11 +435,12 @@ same rules and may be split there. From slot 0 a two-triangle prefix always
 fits, so an entry is cut at most twice and spans at most three blocks.
 
 The overflow compare against the block size is made once per piece, at
-placement. The field loop of ``leaf_pack`` then only adds each field's length
-to the running bit offset, which never passes 1,024 bits. An entry's position
-is reported when it is placed, before its fields reach the block. A block is written once its eighth
-slot is used, once a piece needs the next block, or when the treelet's leaf
-stream ends with s > 0. Leaf block b is written at leaf block base + 128b.
+placement. The field loop of ``leaf_pack`` then only adds each field's
+length to the running bit offset, which never passes 1,024 bits. An entry's
+position is reported when it is placed, before its fields reach the block. A
+block is written once its eighth slot is used, once a piece needs the next
+block, or when the treelet's leaf stream ends with s > 0. Leaf block b is
+written at leaf block base + 128b.
 
 8.4 Positions and bounds
 ------------------------
@@ -933,14 +934,16 @@ the feed points.
 ----------------
 
 Spare cell groups stand in the base layers so that a later change of
-function can be made in metal and vias alone. The placement stage puts
-them after the first global placement and before the scan stitch and the
-clock tree. Each tile takes one group for every 225 um2 (15 x 15 um) of its
-standard-cell rows, on a square lattice that clears the macro halos, the
-blockages, the taps and a band of 5 um around every signal pin. Where those
-leave too few lattice points, the tile's lattice is drawn finer. The
-channels in front of the SRAM pin edges lie inside the lane tiles and take
-their share.
+function can be made in metal and vias alone. The placement stage fixes them
+before the first global placement, so that placement flows around them, and
+before the scan stitch and the clock tree. Groups dropped onto a finished
+placement instead gave R17 a clock tree of 3,769 buffers against 2,263
+without spares (run record of release 1.5). Each tile takes one group for
+every 225 um2 (15 x 15 um) of its standard-cell rows, on a square lattice
+that clears the macro halos, the blockages, the taps and a band of 5 um
+around every signal pin. Where those leave too few lattice points, the
+tile's lattice is drawn finer. The channels in front of the SRAM pin edges
+lie inside the lane tiles and take their share.
 
 The table lists what one group holds. Every cell is of the LVT flavour.
 
@@ -1005,7 +1008,9 @@ lane has an input beat or work in any of its units, and the arbiter's gate
 while a record waits or the arbiter, its FIFO or its output holds a beat or
 an event. Both stay closed while the encoder rests with L2 ready, which the
 project's gate check (``make gate-idle``) measures after reset and after
-traffic.
+traffic. In R19 the ``core_clk`` tree holds 2,376 buffers on 1,902 leaf
+nets, 16.1 sinks a leaf, and draws 16.7 mW on the reference workload at
+1.44 GHz (run record of release 1.5).
 
 The SRAM clock pins leave the tree while it is built. Each then gets a
 buffer of its own beside its pin, fed through a second buffer beside the
@@ -1018,35 +1023,36 @@ more than 8 ps from its aim moves to the branch that makes up the
 difference, for up to three passes. Within a lane the earliest branch is
 the root below the lane's clock gate, which bounds how early a lane's SRAMs
 can be. The table gives each SRAM's clock arrival against the mean register
-arrival in the routed A0 database of release 1.4 (run R17), on the
+arrival in the routed A0 database of release 1.5 (run R19), on the
 sign-off run's parasitics, in ps.
 
 ================================== ========== ==========
 SRAMs                              SS         FF
 ================================== ========== ==========
-Lane 0, treelet buffer             -90.1 and  -50.9 and
-                                   -99.9      -59.3
-Lane 0, triangle buffer            -116.4 to  -71.8 to
-                                   -88.7      -50.0
-Lane 1, treelet buffer             -84.2 and  -49.6 and
-                                   -90.3      -53.8
-Lane 1, triangle buffer            -89.9 to   -53.6 to
-                                   -87.4      -51.8
-Staging FIFO                       -121.9 and -70.1 and
-                                   -86.9      -49.4
+Lane 0, treelet buffer             -69.2 and  -38.2 and
+                                   -76.1      -43.9
+Lane 0, triangle buffer            -93.7 to   -57.7 to
+                                   -65.1      -34.8
+Lane 1, treelet buffer             -82.5 and  -46.9 and
+                                   -91.1      -54.3
+Lane 1, triangle buffer            -88.9 to   -52.8 to
+                                   -85.9      -50.5
+Staging FIFO                       -70.4 and  -37.8 and
+                                   -88.4      -52.2
 ================================== ========== ==========
 
-Every SRAM is clocked early, 84 to 122 ps at SS in R17 against 68 to 121
-ps in R15. An SRAM clocked early meets its 50 ps input hold with few or no
-buffers, and its read data leave that much earlier, while its write inputs
-lose that much setup. In R10 the write inputs kept at least 162 ps of setup
-at SS, and the aim was set against that. Sign-off times every SRAM path at
-each corner with these arrivals, and in R17 hold repair put no buffer in
-front of an SRAM input, against 30 in R15 and 2,121 in R10 (run records of
-releases 1.3 and 1.4).
+Every SRAM is clocked early, 65 to 94 ps at SS in R19 against 84 to 122 ps
+in R17 and 68 to 121 ps in R15. An SRAM clocked early meets its 50 ps input
+hold with few or no buffers, and its read data leave that much earlier,
+while its write inputs lose that much setup. In R10 the write inputs kept
+at least 162 ps of setup at SS, and the aim was set against that. Sign-off
+times every SRAM path at each corner with these arrivals, and in R17 and
+R19 hold repair put no buffer in front of an SRAM input, against 30 in R15
+and 2,121 in R10 (run records of releases 1.3 to 1.5).
 
 The port budgets count from the mean clock arrival at the registers, and the
-registers on port paths lie within 33 ps of it, 5% of the B0 period. The
+registers on port paths lie within 33 ps of it, 5% of the B0 period, and
+within 11.4 ps in R19. The
 tree is frozen after A0, so B0 keeps these arrivals.
 
 A placed trunk with one tap per tile, each lane's clock gate at its tap and
@@ -1072,9 +1078,13 @@ follow each other, with its first and last flop in place. The leaves are
 taken in windows of eight in the order in which the stitch reached them.
 Within a window, leaves under one parent net of the tree follow each other,
 and siblings run from the latest clock arrival at FF to the earliest, so
-that fewer links need hold buffers. ``scan_en`` opens every clock gate and
-has a buffer tree of its own. Every scan flop inverts, so a chain of L flops
-returns its input L shift clocks later, inverted L times.
+that fewer links need hold buffers. The spare flops hang on ungated leaves
+among gated ones, so each chain takes its spare flops in one run ahead of
+its last flop, from the latest arrival to the earliest, and only the links
+into and out of that run cross between gated and ungated leaves. ``scan_en``
+opens every clock gate and has a buffer tree of its own. Every scan flop
+inverts, so a chain of L flops returns its input L shift clocks later,
+inverted L times.
 
 16. RTL freeze
 ==============

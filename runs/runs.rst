@@ -65,6 +65,20 @@ T6      clock tree   2       met       0                                        
 E8      ECO round 1  2       11.4      0         13.1                 0       21,006 um2   release_1_4
 B6      B0 signed    2       11.4      0         13.1                 0       21,006 um2   release_1_4
 M1      B1 signed    2       11.4      0         13.1                 0       21,006 um2   release_1_4
+C1      routed       2       met       0                   0          0       20,488 um2   release_1_5
+C2      routed       2       met       0                   0          0       20,488 um2   release_1_5
+X1      clock tree   2                                                                     release_1_5
+X2      clock tree   2                                                                     release_1_5
+X3      clock tree   2                                                                     release_1_5
+K1      clock tree   2                                                                     release_1_5
+D1      clock tree   2                                                                     release_1_5
+D2      clock tree   2                                                                     release_1_5
+D3      clock tree   2                                                                     release_1_5
+R18     routed       2       met       0                   1 edge     0       20,762 um2   release_1_5
+R19     signed off   2       16.3      0         13.4      0          0       20,781 um2   release_1_5
+E9      ECO round 1  2       11.0      0         13.3                 0       20,782 um2   release_1_5
+B7      B0 signed    2       11.0      0         13.3                 0       20,782 um2   release_1_5
+M2      B1 signed    2       11.3      0         13.3                 0       20,782 um2   release_1_5
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
 Runs E0 to E3 are timed at the B0 period of 666.6 ps, E0 on the routed
@@ -115,10 +129,22 @@ command's slack and electrical checks, and R17 is the release layout. T2 to
 T4 varied the tree builder's leaves on R17's placement, T5 left out the
 spare flops and T6, which stopped after the clock tree, placed the spares
 movable. Their WNS is the flow's in the router's timer, with hold not
-measured and the router's DRC kept for T4 alone. None of them was committed. E8 is ECO round 1 on R17,
-with the sign-off command's slack check at 666.6 ps, B6 the B0 sign-off of
-E8, and M1 the B1 database, built from E8 by the metal-only ECO and signed
-off with its own configuration (run record: spare cells, the B1 metal-only
-ECO and release 1.4). Runs of the B1 database take the prefix M, since B1
-names a run of release 1.0 above.
+measured and the router's DRC kept for T4 alone. None of them was committed.
+E8 is ECO round 1 on R17, with the sign-off command's slack check at 666.6
+ps, B6 the B0 sign-off of E8, and M1 the B1 database, built from E8 by the
+metal-only ECO and signed off with its own configuration (run record: spare
+cells, the B1 metal-only ECO and release 1.4). Runs of the B1 database take
+the prefix M, since B1 names a run of release 1.0 above.
 
+C1 to M2 are release 1.5. C1 rebuilds release 1.3's commit on the
+installed tools and C2 the current flow with the spare step off, and both
+give R15's final DEF. X1 to X3 add the spare groups to C2's placed
+database in three ways and stop after the clock tree, and K1 and D1 to D3
+build R17's tree again under other bounds. R18 fixes the groups before
+global placement, and R19 adds the spare flops' run at each chain's end and
+is the release layout, signed off within ``make signoff``. E9 is ECO round
+1 on R19 with the sign-off command's slack at 666.6 ps, B7 the B0 sign-off
+of E9 and M2 the B1 database built from E9. The WNS of C1,
+C2 and R18 is the flow's in the router's timer, with hold not measured.
+None of the X, K and D runs nor R18 was committed (run record: clock tree
+recovery and release 1.5).
