@@ -362,13 +362,22 @@ bench and documents. The sign-off command's bench check on commit 92d1d3b
 passed 15 of 15 items for A0 and 16 of 16 for B1, with every bench figure
 equal to the record's.
 
-``--release`` had not been run on any configuration of release 1.5 when
-this record was written.
+``--release`` ran on A0 and then on B0 from the same clone, pulled to
+commit 21c9648, whose code is the final one. A0's run gave SIGNOFF PASS
+with 29 checks passed, among them the record check with 25 of 25 items
+within 2% of ``runs/signoff.csv``, and its mutant check on the final RTL
+left the same four survivors. B0's run had not ended at this commit. B1's
+``--release`` was not run, for want of time for a third run of about 50
+minutes.
+
+::
+
+    SIGNOFF PASS bvh_encoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 10. Open items
 ==============
 
-- ``--release`` is open as section 9 states.
+- ``--release`` on B1 was not run, and B0's had not ended at this commit.
 - ``make signoff`` ran whole once, with ``--record``, on commit 98c1377.
   It was not run again on the final commit, whose changes after 98c1377
   are the RTL assertions, B1's bench and documents.
@@ -389,5 +398,3 @@ this record was written.
   search for the clearing edge and by each value's step, not seen together
   at the ports. A register-port reset that leaves a counter untouched is
   still not reached, 0 of 80 cut reads.
-- The mutant check was not run on the final RTL, whose assertion flags
-  could shift its draw. The record run used commit 98c1377.
