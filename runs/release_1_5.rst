@@ -366,18 +366,21 @@ equal to the record's.
 commit 21c9648, whose code is the final one. A0's run gave SIGNOFF PASS
 with 29 checks passed, among them the record check with 25 of 25 items
 within 2% of ``runs/signoff.csv``, and its mutant check on the final RTL
-left the same four survivors. B0's run had not ended at this commit. B1's
+left the same four survivors. B0's run on E9 gave SIGNOFF PASS with 30
+checks passed, the record check with 26 of 26 items among them, and the
+round's own checks passed after it. B1's
 ``--release`` was not run, for want of time for a third run of about 50
 minutes.
 
 ::
 
     SIGNOFF PASS bvh_encoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bvh_encoder_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 10. Open items
 ==============
 
-- ``--release`` on B1 was not run, and B0's had not ended at this commit.
+- ``--release`` on B1 was not run. A0 and B0 passed it.
 - ``make signoff`` ran whole once, with ``--record``, on commit 98c1377.
   It was not run again on the final commit, whose changes after 98c1377
   are the RTL assertions, B1's bench and documents.
