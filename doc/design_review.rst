@@ -161,7 +161,7 @@ bench run or flow step that covers it. Bench runs are named by their
      - medium
      - The header and base vertex form one 128-bit field, so the worst leaf
        takes 16 fields.
-     - ``unshared_rate``, held by a sign-off goal of 0.245 beats per cycle
+     - ``unshared_rate``, held by a sign-off goal of 0.25 beats per cycle
        per lane. Release 1.0 measured 0.163, because its vertex scan
        compared one vertex per cycle, a split cancelled the read-ahead and
        the remainder was read and scanned again. The single-scan leaf unit
@@ -175,7 +175,7 @@ bench run or flow step that covers it. Bench runs are named by their
      - The leaf unit reads ahead far enough to keep the packer busy through
        the 128 cycles of triangle writes, and the rate arithmetic of the
        specification (section 11) counts them.
-     - ``unshared_rate``, held by a sign-off goal of 0.245 beats per cycle
+     - ``unshared_rate``, held by a sign-off goal of 0.25 beats per cycle
        per lane
    * - DR-15
      - The locked limits bind ``core_clk`` to 694.4 ps first, so a B0

@@ -877,14 +877,14 @@ with ``bu_valid`` and ``l2_ready`` held high.
 * Coordinates are in [-64, 64] with boxes that enclose their triangles.
 
 The bench prints ``FIGURE input_beats_per_cycle`` and ``FIGURE lanes``. Each
-lane must take at least 0.245 beats per cycle.
+lane must take at least 0.25 beats per cycle.
 
 The unshared stream is measured the same way. Each treelet has 32 binary
 nodes and 33 external children, one of them a link and the others leaves
 of four triangles that share no vertex, with deltas that need 32 bits.
 The bench's ``unshared_rate`` run prints
 ``FIGURE unshared_lane_beats_per_cycle``, which must also be at least
-0.245.
+0.25.
 
 13. Floorplan
 =============

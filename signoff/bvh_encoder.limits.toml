@@ -85,7 +85,7 @@ load_ff = 10
 [[goal]]
 figure = "lane_beats_per_cycle"
 value = "bench_input_beats_per_cycle / bench_lanes"
-min = 0.245
+min = 0.25
 
 # Outline frozen at RTL freeze from the 56% starting utilization; it never grows
 [[goal]]

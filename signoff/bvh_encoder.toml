@@ -27,4 +27,4 @@ sdc = ["constraints/shift.sdc"]
 [[goal]]
 figure = "unshared_lane_beats_per_cycle"
 value = "bench_unshared_lane_beats_per_cycle"
-min = 0.245
+min = 0.25

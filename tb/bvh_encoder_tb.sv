@@ -432,8 +432,8 @@ module bvh_encoder_tb;
     figure("input_beats_per_cycle", $sformatf("%.4f", rate));
     figure("lanes", $sformatf("%0d", lanes));
     figure("cycles", $sformatf("%0d", core_cycle - run_start_cycle));
-    if (rate / real'(lanes) < 0.245) begin
-      note($sformatf("lane rate %.4f beats per cycle, below the goal of 0.245", rate / real'(lanes)));
+    if (rate / real'(lanes) < 0.25) begin
+      note($sformatf("lane rate %.4f beats per cycle, below the goal of 0.25", rate / real'(lanes)));
     end
     check_counters("workload", 1'b1);
     reg_expect(STATUS, 32'h0, "STATUS at rest after the workload");
