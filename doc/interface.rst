@@ -10,8 +10,10 @@ Mandala-BVH node encoder: interface
 1. Ports
 ========
 
-Every port is registered inside the block. The table lists the ports with
-their edge of the outline and their clock.
+Every output is driven straight from a register, and every input goes
+straight to registers, except ``l2_ready``, which also selects the next
+contents of the L2 output registers, and ``scan_en``. The table lists the
+ports with their edge of the outline and their clock.
 
 ================ ===== ====== ========== =====================================
 Port             Dir   Width  Clock      Function
@@ -81,7 +83,7 @@ The port is a four-phase handshake in the ``reg_clk`` domain.
 4. A new request may start once ``reg_ack`` is 0.
 
 Counting the first ``reg_clk`` edge that samples ``reg_req`` high as edge 1,
-``reg_ack`` rises after edge 6 and no later than edge 12. A register read
+the edge that raises ``reg_ack`` is one of edges 6 to 12. A register read
 returns the value at one ``core_clk`` edge during the access.
 
 4.2 Register map
@@ -101,8 +103,7 @@ Addr    Name             Type   Reset     Bits
                                           width code
 0x003   STATUS           RO     0x20000   [LANES-1:0] lane holds a treelet,
                                           [16] staging FIFO holds data,
-                                          [17] input is dropping beats until
-                                          a header
+                                          [17] input hunting for a header
 0x004   TREELET_COUNT    RC     0         treelets accepted whole
 0x005   NODE_COUNT       RC     0         node records written
 0x006   BLOCK_COUNT      RC     0         leaf blocks written
@@ -110,13 +111,14 @@ Addr    Name             Type   Reset     Bits
 0x008   STALL_COUNT      RC     0         cycles with l2_valid 1 and l2_ready 0
 ======= ================ ====== ========= =============================================
 
-After a core reset the input hunts for a header, so ``STATUS`` bit 17 reads 1
-until the first header arrives.
+``STATUS`` bit 17 is set by a core reset and by each error that starts the
+hunt, and is cleared when ``in_dist`` steers a header to a lane.
 
 RC counters are 32 bits and wrap at 2^32. The access that clears them
-depends on the database (section 4.3). A treelet counts in
-``TREELET_COUNT`` when its last beat is accepted and it passed the input
-checks. A node record or leaf block counts when its second beat moves on
+depends on the database (section 4.3). The input counts a treelet in
+``TREELET_COUNT``, and an error that it finds in ``ERROR_COUNT``, when
+``in_dist`` passes the beat on or drops it, which can be cycles after the
+beat moves on ``bu_``. A node record or leaf block counts when its second beat moves on
 ``l2_``.
 
 4.3 Counters by database
@@ -205,8 +207,8 @@ or states that the order is free.
   records. With every lane disabled, ``bu_ready`` falls once the input skid
   is full, and no beat is lost.
 * A write of ``BLOCK_FORMAT`` during traffic takes effect for the treelets
-  whose header ``in_dist`` accepts after the write. A treelet in flight keeps
-  the format that was current when its header arrived.
+  whose header moves on ``bu_`` after the write's access edge (section 4.3).
+  A treelet keeps that format however long its header waits for a lane.
 * A write to a counter in the same cycle as an event that the counter counts
   clears it. In A0 and B0 the event is lost, and in B1 it is counted in the
   new value. A read in such a cycle returns the count without that event.

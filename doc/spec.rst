@@ -173,7 +173,8 @@ range, with its offsets unspecified.
 
 ``in_dist`` steers each treelet as a whole to an enabled lane that has a free
 treelet slot, taking lanes in round-robin order from the one after the lane
-chosen last. A lane holds two treelet slots. One slot is written by the
+chosen last. After a core reset, lane 0 counts as the lane chosen last. A
+lane holds two treelet slots. One slot is written by the
 incoming treelet while the lane encodes the other. A slot is free from the
 moment its treelet's last record has left the lane.
 
@@ -259,7 +260,7 @@ Keys compare as unsigned integers.
 
 A node record is 128 bytes, sent as two beats. Byte 0 is bits [7:0] of the
 first beat, which goes to the record's address. The second beat goes to the
-address plus 64.
+address plus 64. Fields of more than one byte are little-endian.
 
 ========== ======= =============================================================
 Bytes      Size    Field
@@ -455,8 +456,9 @@ most B node records, and writes at most 2B + 3 leaf blocks. The build unit
 must reserve 128(2B + 3) bytes from the leaf block base.
 
 Only nodes reached from node 0 are encoded. A node that no reached node names,
-and its leaves, are ignored without an error. A triangle may belong to no
-leaf or to several, and each leaf is encoded from its own range.
+and its leaves, are not encoded. Its beat is still checked as in section 3.2.
+A triangle may belong to no leaf or to several, and each leaf is encoded from
+its own range.
 
 9. Errors
 =========
