@@ -38,17 +38,21 @@ module in_dist
   // --------------------------------------------------------------------------
 
   // Captured in every cycle. A beat was taken when bu_ready was high in the
-  // cycle that presented it, so bu_ready is copied beside the beat.
+  // cycle that presented it, so bu_ready is copied beside the beat. The
+  // block format is copied beside each beat too, since a treelet takes the
+  // format that was current when its header moved on bu_ (interface 5).
   logic                 port_valid;
   logic                 port_last;
+  logic [2:0]           port_format;
   logic [BEAT_BITS-1:0] port_data;
   logic                 port_taken;
   logic                 ready_q;
 
   always_ff @(posedge clk) begin
-    port_valid <= bu_valid;
-    port_last  <= bu_last;
-    port_data  <= bu_data;
+    port_valid  <= bu_valid;
+    port_last   <= bu_last;
+    port_format <= block_format;
+    port_data   <= bu_data;
   end
 
   always_ff @(posedge clk) begin
@@ -91,17 +95,20 @@ module in_dist
   logic [1:0]           skid_valid;
   logic                 skid_last [2];
   logic                 skid_header_ok [2];
+  logic [2:0]           skid_format [2];
   logic [BEAT_BITS-1:0] skid_data [2];
 
   logic                 cur_valid;
   logic                 cur_last;
   logic                 cur_header_ok;
+  logic [2:0]           cur_format;
   logic [BEAT_BITS-1:0] cur_data;
   logic                 cur_consumed;
 
   assign cur_valid     = skid_valid[0];
   assign cur_last      = skid_last[0];
   assign cur_header_ok = skid_header_ok[0];
+  assign cur_format    = skid_format[0];
   assign cur_data      = skid_data[0];
 
   logic       skid_pop;
@@ -130,16 +137,19 @@ module in_dist
       skid_data[0]      <= skid_data[1];
       skid_last[0]      <= skid_last[1];
       skid_header_ok[0] <= skid_header_ok[1];
+      skid_format[0]    <= skid_format[1];
     end
     if (beat_valid & ~head_valid_after_pop) begin
       skid_data[0]      <= port_data;
       skid_last[0]      <= port_last;
       skid_header_ok[0] <= beat_header_ok;
+      skid_format[0]    <= port_format;
     end
     if (beat_valid & head_valid_after_pop) begin
       skid_data[1]      <= port_data;
       skid_last[1]      <= port_last;
       skid_header_ok[1] <= beat_header_ok;
+      skid_format[1]    <= port_format;
     end
   end
 
@@ -476,7 +486,7 @@ module in_dist
       treelet_format <= '0;
     end
     else if (send_header) begin
-      treelet_format <= block_format;
+      treelet_format <= cur_format;
     end
   end
 
@@ -542,7 +552,7 @@ module in_dist
 
   assign bus_last[0]   = send_last;
   assign bus_good[0]   = send_good;
-  assign bus_format[0] = send_header ? block_format : treelet_format;
+  assign bus_format[0] = send_header ? cur_format : treelet_format;
   assign bus_data[0]   = cur_data;
 
   for (genvar stage = 1; stage <= STAGES; stage++) begin : gen_stage

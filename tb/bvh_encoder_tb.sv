@@ -138,6 +138,7 @@ module bvh_encoder_tb;
   int              lanes = 4;
   logic [31:0]     all_lanes = 32'hf;
   logic [2:0]      block_format = 3'b001;
+  longint unsigned format_access_edge = 0;
   bit              powered = 1'b0;
   bit              stall_expected = 1'b0;
   longint unsigned run_start_cycle = 0;
@@ -315,8 +316,35 @@ module bvh_encoder_tb;
   endtask
 
   task automatic set_format(input logic [2:0] format);
-    reg_write(BLOCK_FORMAT, {29'b0, format});
+    longint unsigned access_edge;
+    bit              done;
+    done = 1'b0;
+    fork
+      begin
+        reg_write(BLOCK_FORMAT, {29'b0, format});
+        done = 1'b1;
+      end
+      begin
+        wait (reg_req === 1'b1 || done);
+        if (!done) begin
+          next_access_edge(access_edge);
+          scoreboard_pkg::format_written(access_edge, format);
+          format_access_edge = access_edge;
+        end
+      end
+    join
     block_format = format;
+  endtask
+
+  // Access edge of the request that the host has just raised. bridge_req
+  // rises two reg_clk edges later, the core synchronizer takes it at the
+  // next core edge K1, and the access edge is K1 + 3 (specification,
+  // section 17.1). The value is the edge's number as core_cycle reads at
+  // that edge.
+  task automatic next_access_edge(output longint unsigned access_edge);
+    repeat (2) @(posedge reg_clk);
+    @(posedge core_clk);
+    access_edge = core_cycle + 3;
   endtask
 
   // Pin low for exactly the given number of core_clk cycles
@@ -1005,6 +1033,7 @@ module bvh_encoder_tb;
         fail($sformatf("%s: BLOCK_FORMAT reads 0x%0h, allowed 0x1 and the written 0x%0h", what, value, written_value));
       end
       block_format = value[2:0];
+      scoreboard_pkg::format_known(value[2:0]);
     end
     send(generator::small_good(random_range(1, 3)));
     wait_idle(what, 20_000);
@@ -1395,6 +1424,214 @@ module bvh_encoder_tb;
     wait_idle(phase, 40_000);
   endtask
 
+  // Format hold (interface, section 5)
+
+  // One node whose child 0 is a strip leaf of two triangles that share two
+  // vertices and whose child 1 is a link. The leaf holds V = 4 vertices with
+  // sharing and 6 without.
+  function automatic treelet format_probe(input string label);
+    int        counts [$];
+    geometry_t geometry [$];
+    int        delta [$];
+    treelet    t;
+    counts   = '{2, 0};
+    geometry = '{GEOMETRY_STRIP, GEOMETRY_STRIP};
+    delta    = '{DELTA_NARROW, DELTA_NARROW};
+    t = generator::chain_stream(counts, geometry, delta);
+    t.label = label;
+    return t;
+  endfunction
+
+  // Vertex count of the first leaf in leaf block 0, or 0 without it
+  function automatic int probe_vertices(input treelet t);
+    logic [1023:0] block;
+    logic [127:0]  header;
+    if (!t.received.exists(t.leaf_base)) begin
+      return 0;
+    end
+    block = t.received[t.leaf_base];
+    for (int slot = 0; slot < 8; slot++) begin
+      header = block[128*slot +: 128];
+      if (header == '0) begin
+        break;
+      end
+      if (!header[0]) begin
+        return int'(header[6:3]) + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_probe(input treelet t, input logic [2:0] format, input longint unsigned access_edge,
+                                      input string what);
+    int expected;
+    int observed;
+    expected = format[0] ? 4 : 6;
+    observed = probe_vertices(t);
+    if (t.format !== format) begin
+      fail($sformatf("bench: format hold, %s: the scoreboard expects format 0x%0h of %s, the case 0x%0h", what,
+                     t.format, t.describe(), format));
+    end
+    if (observed == 0) begin
+      fail($sformatf("format hold, %s: %s wrote no leaf in leaf block 0", what, t.describe()));
+    end else if (observed != expected) begin
+      fail($sformatf({"format hold, %s: %s, header moved on bu_ at cycle %0d, access edge of the BLOCK_FORMAT ",
+                      "write at cycle %0d: expected format 0x%0h, V = %0d (leaf header bits [6:3] = %0d), observed ",
+                      "V = %0d (bits [6:3] = %0d) as formed with vertex sharing %s"}, what, t.describe(),
+                     t.header_cycle, access_edge, format, expected, expected - 1, observed, observed - 1,
+                     (observed == 4) ? "on" : "off"));
+    end
+  endfunction
+
+  // A stall without a break from the edge before the access edge to now
+  // means that the header in the skid was steered after the access edge.
+  task automatic check_stalled_across(input longint unsigned access_edge, input string what);
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    if (longint'(u_bu.stopped_cycles) < longint'(core_cycle) - longint'(access_edge) + 1) begin
+      fail($sformatf("bench: format hold, %s: bu_ready high within the %0d cycles since the access edge at cycle %0d",
+                     what, core_cycle - access_edge, access_edge));
+    end
+  endtask
+
+  // The header waits in the skid with every lane disabled
+  task automatic format_hold_no_lane(input logic [2:0] from_format, input logic [2:0] to_format);
+    treelet waiting;
+    treelet later;
+    string  what;
+    what  = $sformatf("no lane enabled, BLOCK_FORMAT 0x%0h to 0x%0h", from_format, to_format);
+    phase = {"format hold, ", what};
+    reg_write(LANE_ENABLE, 32'h0);
+    set_format(from_format);
+    waiting = format_probe("waits with no lane");
+    send(waiting);
+    while (!waiting.started) begin
+      @(posedge core_clk);
+    end
+    wait_stopped(phase, 8, 2_000);
+    core_cycles(50);
+    set_format(to_format);
+    check_stalled_across(format_access_edge, what);
+    reg_write(LANE_ENABLE, all_lanes);
+    later = format_probe("sent after the write");
+    send(later);
+    wait_idle(phase, 20_000);
+    check_probe(waiting, from_format, format_access_edge, what);
+    check_probe(later, to_format, format_access_edge, what);
+  endtask
+
+  // One large and one small treelet per lane fill every slot ahead of the
+  // header, with every lane enabled and L2 ready
+  task automatic format_hold_slots_busy(input logic [2:0] from_format, input logic [2:0] to_format);
+    treelet waiting;
+    treelet later;
+    string  what;
+    what  = $sformatf("every slot busy, BLOCK_FORMAT 0x%0h to 0x%0h", from_format, to_format);
+    phase = {"format hold, ", what};
+    reg_write(LANE_ENABLE, all_lanes);
+    set_format(from_format);
+    for (int lane = 0; lane < lanes; lane++) begin
+      send(generator::unshared_full());
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      send(format_probe("slot filler"));
+    end
+    waiting = format_probe("waits for a slot");
+    send(waiting);
+    while (!waiting.started) begin
+      @(posedge core_clk);
+    end
+    wait_stopped(phase, 8, 2_000);
+    set_format(to_format);
+    check_stalled_across(format_access_edge, what);
+    later = format_probe("sent after the write");
+    send(later);
+    wait_idle(phase, 40_000);
+    check_probe(waiting, from_format, format_access_edge, what);
+    check_probe(later, to_format, format_access_edge, what);
+  endtask
+
+  // Header steered at once, write while the treelet streams in
+  task automatic format_hold_streaming(input logic [2:0] from_format, input logic [2:0] to_format);
+    treelet streaming;
+    treelet later;
+    string  what;
+    what  = $sformatf("write while a treelet streams in, BLOCK_FORMAT 0x%0h to 0x%0h", from_format, to_format);
+    phase = {"format hold, ", what};
+    reg_write(LANE_ENABLE, all_lanes);
+    set_format(from_format);
+    u_bu.valid_percent = 40;
+    streaming = generator::reference_mix(24);
+    send(streaming);
+    while (!streaming.started) begin
+      @(posedge core_clk);
+    end
+    set_format(to_format);
+    u_bu.valid_percent = 100;
+    later = format_probe("sent after the write");
+    send(later);
+    wait_idle(phase, 20_000);
+    if (format_access_edge >= streaming.last_cycle) begin
+      fail($sformatf("bench: format hold, %s: access edge at cycle %0d after the last beat at cycle %0d", what,
+                     format_access_edge, streaming.last_cycle));
+    end
+    if (streaming.format !== from_format) begin
+      fail($sformatf("bench: format hold, %s: the scoreboard expects format 0x%0h of %s", what, streaming.format,
+                     streaming.describe()));
+    end
+    check_probe(later, to_format, format_access_edge, what);
+  endtask
+
+  // Header moved from one edge before to two edges after the access edge.
+  // Up to the access edge itself it keeps the old format.
+  task automatic format_hold_boundary(input logic [2:0] from_format, input logic [2:0] to_format);
+    treelet          t;
+    longint unsigned access_edge;
+    string           what;
+    reg_write(LANE_ENABLE, all_lanes);
+    for (int offset = -1; offset <= 2; offset++) begin
+      what  = $sformatf("header at access edge %0s%0d, BLOCK_FORMAT 0x%0h to 0x%0h", (offset < 0) ? "" : "+", offset,
+                        from_format, to_format);
+      phase = {"format hold, ", what};
+      set_format(from_format);
+      t = format_probe("placed at the access edge");
+      u_bu.pause = 1'b1;
+      send(t);
+      fork
+        set_format(to_format);
+        begin
+          // The driver raises bu_valid at the edge after the one that sees
+          // the pause end, and the beat moves at the edge after that.
+          wait (reg_req === 1'b1);
+          next_access_edge(access_edge);
+          while (longint'(core_cycle) < longint'(access_edge) + longint'(offset) - 2) begin
+            @(posedge core_clk);
+          end
+          #(DRIVE_DELAY_NS);
+          u_bu.pause = 1'b0;
+        end
+      join
+      wait_idle(phase, 20_000);
+      if (t.header_cycle != access_edge + longint'(offset)) begin
+        fail($sformatf("bench: format hold, %s: header moved at cycle %0d, access edge at cycle %0d", what,
+                       t.header_cycle, access_edge));
+      end
+      check_probe(t, (offset <= 0) ? from_format : to_format, access_edge, what);
+    end
+  endtask
+
+  task automatic test_format_hold();
+    format_hold_no_lane(3'b000, 3'b001);
+    format_hold_no_lane(3'b001, 3'b000);
+    format_hold_slots_busy(3'b100, 3'b011);
+    format_hold_slots_busy(3'b011, 3'b100);
+    format_hold_streaming(3'b001, 3'b110);
+    format_hold_boundary(3'b000, 3'b001);
+    format_hold_boundary(3'b001, 3'b000);
+    set_format(3'b001);
+    reg_write(LANE_ENABLE, all_lanes);
+  endtask
+
   task automatic test_lane_enables();
     treelet          big;
     logic [31:0]     value;
@@ -1486,6 +1723,9 @@ module bvh_encoder_tb;
     reg_write(LANE_ENABLE, all_lanes);
     stall_expected = 1'b0;
     wait_idle("re-enabled", 100_000);
+
+    // Block format from the header's move
+    test_format_hold();
     check_counters("lane enables", 1'b0);
   endtask
 
@@ -1601,6 +1841,7 @@ module bvh_encoder_tb;
       "leaf_split":      test_leaf_split();
       "addresses_links": test_addresses_links();
       "enclosure":       test_enclosure();
+      "format_hold":     test_format_hold();
       "lane_enables":    test_lane_enables();
       "unshared_rate":   test_unshared_rate();
       "stress":          test_stress();

@@ -42,6 +42,13 @@ package scoreboard_pkg;
   int unsigned     last_accepted_id = 0;
   int              last_accepted_index = -1;
 
+  // BLOCK_FORMAT on the core side. A write is in force from the edge after
+  // its access edge, and a treelet takes the value in force when its header
+  // moves on bu_ (interface, section 5).
+  logic [2:0]      format_base = 3'b001;
+  longint unsigned format_edges [$];
+  logic [2:0]      format_values [$];
+
   // ==========================================================================
   // Treelets
   // ==========================================================================
@@ -49,7 +56,8 @@ package scoreboard_pkg;
   // The model runs inside a static method, so that it is compiled once
   class model_port;
 
-    // Format is BLOCK_FORMAT[2:0] as it will stand when the header is accepted
+    // Format is BLOCK_FORMAT[2:0] as the bench expects it at the header's
+    // move on bu_. beat_accepted registers the treelet again if it differs.
     static function void register(input treelet t, input logic [2:0] format);
       bit                     ok;
       bvh_model_pkg::record_t records [$];
@@ -94,15 +102,56 @@ package scoreboard_pkg;
       end
     endfunction
 
+    // Expected records of a treelet taken back
+    static function void unregister(input treelet t);
+      logic [40:0] addresses [$];
+      foreach (owner[address]) begin
+        if (owner[address] == t.id) begin
+          addresses.push_back(address);
+        end
+      end
+      foreach (addresses[i]) begin
+        owner.delete(addresses[i]);
+        expected_data.delete(addresses[i]);
+        expected_leaf.delete(addresses[i]);
+      end
+      t.model_ok              = 1'b0;
+      t.expected_node_records = 0;
+      t.expected_leaf_blocks  = 0;
+      t.outstanding           = 0;
+    endfunction
+
   endclass
 
   function automatic void register(input treelet t, input logic [2:0] format);
     model_port::register(t, format);
   endfunction
 
+  // Block format history
+  function automatic void format_known(input logic [2:0] format);
+    format_base = format;
+    format_edges.delete();
+    format_values.delete();
+  endfunction
+
+  function automatic void format_written(input longint unsigned access_edge, input logic [2:0] format);
+    format_edges.push_back(access_edge);
+    format_values.push_back(format);
+  endfunction
+
+  // Headers move in cycle order, so writes in force are folded into the base
+  function automatic logic [2:0] format_at(input longint unsigned cycle);
+    while (format_edges.size() > 0 && format_edges[0] < cycle) begin
+      format_base = format_values.pop_front();
+      void'(format_edges.pop_front());
+    end
+    return format_base;
+  endfunction
+
   // Called by the driver for every beat that moves
   function automatic void beat_accepted(input int unsigned id, input int index, input bit final_beat);
-    treelet t;
+    treelet     t;
+    logic [2:0] format;
     beats_accepted++;
     last_accept_cycle   = core_cycle;
     last_accepted_id    = id;
@@ -116,6 +165,13 @@ package scoreboard_pkg;
       t.header_cycle = core_cycle;
       header_cycle.push_back(core_cycle);
       header_beats.push_back(beats_accepted - 1);
+
+      // Format at the header's move
+      format = format_at(core_cycle);
+      if (t.registered && format !== t.format) begin
+        model_port::unregister(t);
+        model_port::register(t, format);
+      end
     end
     if (final_beat) begin
       t.last_accepted = 1'b1;
@@ -268,6 +324,7 @@ package scoreboard_pkg;
     core_in_reset = 1'b0;
     powered_up    = 1'b1;
     half_pending  = 1'b0;
+    format_known(3'b001);
     clear_counts();
   endfunction
 
