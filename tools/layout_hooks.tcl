@@ -7,9 +7,23 @@
 # or option of its own that the flow uses, it stands here, behind a proc
 # that the flow calls.
 
-# Clock tree options: a bound on skew, and buffers alone.
-proc hook_clock_tree_options {skew} {
-    list -max_skew $skew -no_inverters
+# Clock tree options: a bound on skew, buffers alone, and the data paths
+# looked at or not.
+proc hook_clock_tree_options {skew timing} {
+    set options [list -max_skew $skew -no_inverters]
+    if {!$timing} {
+        lappend options -no_timing
+    }
+    return $options
+}
+
+# A trial that is kept or taken back with its wiring.
+proc hook_begin_trial {} {
+    begin_trial
+}
+
+proc hook_end_trial {outcome} {
+    end_trial [expr {$outcome eq "keep" ? "-keep" : "-undo"}]
 }
 
 # Repair on extracted wires after detailed routing, then the router's
