@@ -21,9 +21,27 @@ set macro_clocks [detach_macro_clocks]
 
 # Trees
 # The skew bound keeps the port registers near the mean arrival that the port
-# budgets count from.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    {*}[hook_clock_tree_options $clock_skew_limit]
+# budgets count from. The builder takes one way of building for the whole
+# tree, and which one follows small changes of placement (run record of
+# release 1.5, section 3). The tree is built with and without the data paths,
+# and the build that adds fewer cells is made again and kept.
+proc build_clock_tree {timing} {
+    clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
+        {*}[hook_clock_tree_options $::clock_skew_limit $timing]
+}
+
+set tree_cells {}
+foreach timing {1 0} {
+    set cells_before [llength [[ord::get_db_block] getInsts]]
+    hook_begin_trial
+    build_clock_tree $timing
+    dict set tree_cells $timing [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+    hook_end_trial undo
+}
+set tree_timing [expr {[dict get $tree_cells 1] <= [dict get $tree_cells 0]}]
+puts "clock: tree built with the data paths adds [dict get $tree_cells 1] cells, without them\
+    [dict get $tree_cells 0], and the build [expr {$tree_timing ? "with" : "without"}] them is kept"
+build_clock_tree $tree_timing
 set_propagated_clock [all_clocks]
 
 # Arrivals with wires
