@@ -15,9 +15,11 @@ requirements and the plan. Each finding below was shown with a failing case.
 A second read of the plan added four cases (R2-1 to R2-4), and a read of
 the plan's revision after the first full pass added DR-14 to DR-17. Every
 finding was accepted, and the fix stands in the specification. No
-requirement was eased. Section 3 gives the review of a proposed change of
+requirement is eased, and the one bar that was, the lane rate of DR-24, is
+restored. Section 3 gives the review of a proposed change of
 the leaf unit, section 4 the review of release 1.1, section 5 the review
-of release 1.2, and section 6 the review of the plan for release 1.4.
+of release 1.2, section 6 the review of the plan for release 1.4, and
+sections 7 and 8 the reviews of releases 1.4 and 1.5.
 
 2. Findings
 ===========
@@ -607,3 +609,60 @@ that covers it. The run record of release 1.5 gives the figures.
      - A spare inverter makes the term, as the script already did for an
        inverted event or increment.
      - M2, with 12 spares used and its proof and layout check passing
+
+8. Review of release 1.5
+========================
+
+The review of release 1.5 found one fault of function, one eased bar and
+eight sentences of the interface and the specification that a reader could
+not settle or that were untrue, and building A0 again found one more
+point. All are accepted. The table gives each with its fix and the run or
+test that covers it. The run record of release 1.6 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - A header that waited in the input skid for a lane across a write of
+       ``BLOCK_FORMAT`` took the new format, where the interface, section
+       5, gives it the format of its move on ``bu_``. A strip leaf held
+       behind ``LANE_ENABLE`` = 0 across a write from 0 to 1 was formed
+       with sharing, V = 4 against 6.
+     - high
+     - ``in_dist`` copies the format beside each beat at the port and
+       carries it through the skid to the header's steering.
+     - Bench cases ``format_hold`` inside the run ``lane_enables``, which
+       failed with 48 errors on release 1.5's RTL, and R21, E10 and M3
+   * - DR-24
+     - The limits, the unshared stream's goal and the specification held
+       a lane rate of 0.245 beats per cycle, where the requirements ask
+       for one beat every four cycles.
+     - medium
+     - Every bar reads 0.25 beats per cycle per lane.
+     - Bench runs ``workload`` (0.2941) and ``unshared_rate`` (0.2775)
+       in the sign-off of R21
+   * - DR-25
+     - With the nine flops of DR-23 the tree builder built A0's tree with
+       small leaves everywhere, 3,914 buffers against 2,352 at the same
+       stage of R19, and B0's round on it ended at -0.7 ps.
+     - medium
+     - The clock tree stage builds the tree with and without the data
+       paths and keeps the build that adds fewer cells.
+     - R20, X4, X5 and R21
+   * - DR-L10
+     - Eight sentences of the interface (sections 1, 4.1, 4.2 and 5) and
+       the specification (sections 4, 6 and 8) left the ports that are not
+       only registered, the first edge of ``reg_ack``, STATUS bit 17, the
+       counting moment of the input, the format's moment, the first lane
+       after reset, the byte order and the checks of unreached nodes open
+       or stated them wrongly.
+     - low
+     - Each sentence states what the RTL does, and the format's moment is
+       the repaired one.
+     - Read against the RTL, no design change but DR-23

@@ -19,10 +19,10 @@ handed over: A0 at 1.44 GHz, B0 at 1.5 GHz, which is A0 after timing ECO
 rounds, and B1, which is B0 with a change of its counters in metal alone
 (section 8).
 
-Figures in these notes come from the A0 database of run R19, release 1.5.
+Figures in these notes come from the A0 database of run R21, release 1.6.
 The clock latencies and pin positions were read from it by ``make views``,
 which writes every view in section 9, and the other figures are those of
-the sign-off run R19 within ``make signoff`` (run record of release 1.5).
+the sign-off run R21 within ``make signoff`` (run record of release 1.6).
 
 2. Outline and pins
 ===================
@@ -148,18 +148,18 @@ measured drop from the feed points, and the chip's grid from its bumps to
 the M8 straps must keep within the rest. Each SRAM is counted as 2.5 mW,
 and the power run reads copies of the macros' timing views without their
 own internal and leakage power, so that no SRAM is counted twice. The table
-gives the figures of the sign-off run R19, at TT.
+gives the figures of the sign-off run R21, at TT.
 
 ============================ ============ ============
 Figure                       VDD          VSS
 ============================ ============ ============
 Limit per rail               2%           2%
-Block's drop, its share      1.56%        1.30%
-Left to the chip             0.44%        0.70%
+Block's drop, its share      1.48%        1.35%
+Left to the chip             0.52%        0.65%
 ============================ ============ ============
 
-The drops are of the 0.7 V supply, 10.9 mV on VDD and 9.1 mV on VSS. The
-block draws 100.8 mW in that run, 30.5 mW of it in the 12 SRAMs and 16.7 mW
+The drops are of the 0.7 V supply, 10.4 mV on VDD and 9.4 mV on VSS. The
+block draws 101.7 mW in that run, 30.6 mW of it in the 12 SRAMs and 17.0 mW
 in the clock tree.
 
 4. Clocks
@@ -186,7 +186,7 @@ The port budgets count from the mean clock arrival at the block's
 registers, so the chip must clock its own registers on the block's port
 paths that much after the edge at the block's clock pin. The table gives
 the latency from an ideal edge at the pin, measured by ``make views`` on
-the A0 database of R19 with one corner loaded in each session and the
+the A0 database of R21 with one corner loaded in each session and the
 parasitics extracted from the routed layout. The mean is taken over the
 registers, the earliest and latest arrivals over every clock pin with the
 5% derates, and the last column gives the Liberty models' clock-tree delay
@@ -195,25 +195,25 @@ at an ideal edge, early and late.
 ========= ====== ========== ========== ========== ==================
 Clock     Corner Mean (ps)  Earliest   Latest     Model, early/late
 ========= ====== ========== ========== ========== ==================
-core_clk  SS     404.4      290.9      454.2      306.2 / 432.6
-core_clk  TT     300.1      214.7      335.6      226.0 / 319.6
-core_clk  FF     240.2      171.5      269.8      180.5 / 257.0
-reg_clk   SS     130.2      118.5      142.8      124.7 / 136.0
-reg_clk   TT     96.6       88.0       106.1      92.6 / 101.1
-reg_clk   FF     77.4       70.3       85.4       74.0 / 81.3
+core_clk  SS     390.4      262.7      442.2      276.5 / 421.2
+core_clk  TT     290.2      198.8      329.9      209.2 / 314.2
+core_clk  FF     232.5      160.6      265.9      169.1 / 253.2
+reg_clk   SS     110.6      98.8       124.5      104.0 / 118.6
+reg_clk   TT     82.0       73.2       92.6       77.1 / 88.2
+reg_clk   FF     65.5       58.2       74.6       61.3 / 71.1
 ========= ====== ========== ========== ========== ==================
 
-The earliest ``core_clk`` pin is the clock pin of lane 0's triangle SRAM
-``u_ram_2`` at every corner, which is clocked early on purpose. The models'
-early clock-tree delay follows that SRAM pin. The latest pin is a record
-register of lane 0's egress at SS and TT and a register of the output
-arbiter at FF. Each SRAM's arrival is given in section 14 of the
-specification. Sign-off drives the clock pin through the
+The earliest ``core_clk`` pin is the clock pin of a triangle SRAM, lane 1's
+``u_ram_1`` at SS and lane 0's ``u_ram_0`` at TT and FF, which are clocked
+early on purpose. The models' early clock-tree delay follows these SRAM pins.
+The latest pin is a base vertex register of lane 0's vertex scan at SS and a
+register of lane 1's ingress at TT and FF. Each SRAM's arrival is given in
+section 14 of the specification. Sign-off drives the clock pin through the
 ``BUFx4_ASAP7_75t_R`` of the constraints and extracts the layout on its own,
-and read a mean ``core_clk`` arrival of 424.2, 313.4 and 250.2 ps at SS, TT
-and FF in R19. The port registers lie within 11.4 ps of the mean in that
-run, against 33 ps, 5% of the B0 period. The clock tree is frozen for B0 and
-B1, whose own views hold their latencies.
+and read a mean ``core_clk`` arrival of 403.4, 300.2 and 240.8 ps at SS, TT and
+FF in R21. The port registers lie within 16.7 ps of the mean in that run,
+against 33 ps, 5% of the B0 period. The clock tree is frozen for B0 and B1,
+whose own views hold their latencies.
 
 4.3 Port budgets
 ----------------
@@ -323,7 +323,7 @@ Item                 A0                 B0                 B1
 core_clk period      694.4 ps           666.6 ps           666.6 ps
 ``bu_*`` budgets     312.5 ps           300.0 ps           300.0 ps
 ``l2_*`` budgets     347.2 ps           333.3 ps           333.3 ps
-Netlist and wiring   run R19            A0 with the ECO's  B0 with the
+Netlist and wiring   run R21            A0 with the ECO's  B0 with the
                                         changes            metal ECO's
                                                            changes
 Counters cleared by  a write            a write            a read or a write
@@ -335,11 +335,11 @@ accesses. On B1 a read alone samples and clears a counter, and a write
 still clears it (interface document, section 4.3).
 
 B0's changed-instance count, SLVT share and IR drop, and B1's spare cells
-and rerouted nets, are given in the run record of release 1.5 (round E9,
-runs B7 and M2). The base layers of all three carry 193 spare cell groups
+and rerouted nets, are given in the run record of release 1.6 (round E10,
+runs B8 and M3). The base layers of all three carry 193 spare cell groups
 (specification, section 13.1), whose combinational outputs are left open.
-The SPEF files therefore list about 2,370 drivers without a load, 2,372 in
-A0 and B0 and 2,360 in B1, where 12 spares are in use.
+The SPEF files therefore list about 2,370 drivers without a load, 2,375 in
+A0 and B0 and 2,366 in B1, where 9 spares are in use.
 
 9. Hand-off views
 =================
@@ -397,6 +397,7 @@ labels are texts and are not counted, since one cell's label lies 63 nm
 below the outline in R8. ``make views-fault`` plants one fault in each kind
 of view and requires each check to fail.
 
-On the layouts of release 1.5, ``make views`` built and read back the views
-of A0 (R19), B0 (round E9) and B1 (M2) in 9 min 10 s at 3 threads, beside a
-sign-off run, 3 min 10 s, 2 min 53 s and 3 min 7 s for each.
+On the layouts of release 1.6, ``make views`` built and read back the views
+of A0 (R21), B0 (round E10) and B1 (M3) in 10 min 24 s at 3 threads within
+continuous integration on commit 1088e49, beside a sign-off run, 3 min 21
+s, 3 min 28 s and 3 min 32 s for each.

@@ -114,12 +114,11 @@ Addr    Name             Type   Reset     Bits
 ``STATUS`` bit 17 is set by a core reset and by each error that starts the
 hunt, and is cleared when ``in_dist`` steers a header to a lane.
 
-RC counters are 32 bits and wrap at 2^32. The access that clears them
-depends on the database (section 4.3). The input counts a treelet in
-``TREELET_COUNT``, and an error that it finds in ``ERROR_COUNT``, when
-``in_dist`` passes the beat on or drops it, which can be cycles after the
-beat moves on ``bu_``. A node record or leaf block counts when its second beat moves on
-``l2_``.
+RC counters are 32 bits and wrap at 2^32. The access that clears them depends
+on the database (section 4.3). The input counts a treelet in ``TREELET_COUNT``,
+and an error that it finds in ``ERROR_COUNT``, when ``in_dist`` passes the beat
+on or drops it, which can be cycles after the beat moves on ``bu_``. A node
+record or leaf block counts when its second beat moves on ``l2_``.
 
 4.3 Counters by database
 ------------------------

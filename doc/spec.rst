@@ -1005,14 +1005,17 @@ reports counts the spares apart from the function's cells.
 bound of 25 ps on the skew between its registers. The lane clock gates and
 the clock gates that synthesis infers for enabled registers of 32 bits or
 more sit in the tree, and each branch behind a gate is balanced with the
-rest. ``reg_clk`` has a tree of its own. A lane's gate is open while the
+rest. The tree is built with and without the data paths in view, and the
+build that adds fewer cells is kept, since the builder's way of
+building follows small changes of placement (run record of release 1.6,
+section 4). ``reg_clk`` has a tree of its own. A lane's gate is open while the
 lane has an input beat or work in any of its units, and the arbiter's gate
 while a record waits or the arbiter, its FIFO or its output holds a beat or
 an event. Both stay closed while the encoder rests with L2 ready, which the
 project's gate check (``make gate-idle``) measures after reset and after
-traffic. In R19 the ``core_clk`` tree holds 2,376 buffers on 1,902 leaf
-nets, 16.1 sinks a leaf, and draws 16.7 mW on the reference workload at
-1.44 GHz (run record of release 1.5).
+traffic. In R21 the ``core_clk`` tree holds 2,239 buffers on 1,708 leaf
+nets, 18.0 sinks a leaf, and draws 17.0 mW on the reference workload at
+1.44 GHz (run record of release 1.6).
 
 The SRAM clock pins leave the tree while it is built. Each then gets a
 buffer of its own beside its pin, fed through a second buffer beside the
@@ -1025,37 +1028,36 @@ more than 8 ps from its aim moves to the branch that makes up the
 difference, for up to three passes. Within a lane the earliest branch is
 the root below the lane's clock gate, which bounds how early a lane's SRAMs
 can be. The table gives each SRAM's clock arrival against the mean register
-arrival in the routed A0 database of release 1.5 (run R19), on the
+arrival in the routed A0 database of release 1.6 (run R21), on the
 sign-off run's parasitics, in ps.
 
 ================================== ========== ==========
 SRAMs                              SS         FF
 ================================== ========== ==========
-Lane 0, treelet buffer             -69.2 and  -38.2 and
-                                   -76.1      -43.9
-Lane 0, triangle buffer            -93.7 to   -57.7 to
-                                   -65.1      -34.8
-Lane 1, treelet buffer             -82.5 and  -46.9 and
-                                   -91.1      -54.3
-Lane 1, triangle buffer            -88.9 to   -52.8 to
-                                   -85.9      -50.5
-Staging FIFO                       -70.4 and  -37.8 and
-                                   -88.4      -52.2
+Lane 0, treelet buffer             -99.8 and  -54.5 and
+                                   -71.2      -45.1
+Lane 0, triangle buffer            -107.5 to  -60.7 to
+                                   -83.0      -53.1
+Lane 1, treelet buffer             -86.7 and  -45.7 and
+                                   -83.7      -43.4
+Lane 1, triangle buffer            -108.9 to  -58.1 to
+                                   -98.6      -49.7
+Staging FIFO                       -102.1 and -54.8 and
+                                   -90.2      -50.3
 ================================== ========== ==========
 
-Every SRAM is clocked early, 65 to 94 ps at SS in R19 against 84 to 122 ps
-in R17 and 68 to 121 ps in R15. An SRAM clocked early meets its 50 ps input
-hold with few or no buffers, and its read data leave that much earlier,
-while its write inputs lose that much setup. In R10 the write inputs kept
-at least 162 ps of setup at SS, and the aim was set against that. Sign-off
-times every SRAM path at each corner with these arrivals, and in R17 and
-R19 hold repair put no buffer in front of an SRAM input, against 30 in R15
-and 2,121 in R10 (run records of releases 1.3 to 1.5).
+Every SRAM is clocked early, 71 to 109 ps at SS in R21 against 65 to 94 ps in
+R19, 84 to 122 ps in R17 and 68 to 121 ps in R15. An SRAM clocked early meets
+its 50 ps input hold with few or no buffers, and its read data leave that much
+earlier, while its write inputs lose that much setup. In R10 the write inputs
+kept at least 162 ps of setup at SS, and the aim was set against that. Sign-off
+times every SRAM path at each corner with these arrivals, and in R17, R19 and
+R21 hold repair put no buffer in front of an SRAM input, against 30 in R15 and
+2,121 in R10 (run records of releases 1.3 to 1.6).
 
 The port budgets count from the mean clock arrival at the registers, and the
 registers on port paths lie within 33 ps of it, 5% of the B0 period, and
-within 11.4 ps in R19. The
-tree is frozen after A0, so B0 keeps these arrivals.
+within 16.7 ps in R21. The tree is frozen after A0, so B0 keeps these arrivals.
 
 A placed trunk with one tap per tile, each lane's clock gate at its tap and
 a tree built below each tap, is not used. In trial T1 on the placed database

@@ -79,6 +79,13 @@ R19     signed off   2       16.3      0         13.4      0          0       20
 E9      ECO round 1  2       11.0      0         13.3                 0       20,782 um2   release_1_5
 B7      B0 signed    2       11.0      0         13.3                 0       20,782 um2   release_1_5
 M2      B1 signed    2       11.3      0         13.3                 0       20,782 um2   release_1_5
+R20     routed       2       met       0                                      21,064 um2   release_1_6
+X4      clock tree   2                                                                     release_1_6
+X5      clock tree   2                                                                     release_1_6
+R21     signed off   2       19.5      0         7.6       1 edge     0       20,855 um2   release_1_6
+E10     ECO round 1  2       5.7       0         7.1                  0       20,856 um2   release_1_6
+B8      B0 signed    2       5.7       0         7.1                  0       20,856 um2   release_1_6
+M3      B1 signed    2       5.7       0         6.9                  0       20,856 um2   release_1_6
 ======= ============ ======= ========= ========= ========= ========== ======= ============ =============
 
 Runs E0 to E3 are timed at the B0 period of 666.6 ps, E0 on the routed
@@ -148,3 +155,14 @@ of E9 and M2 the B1 database built from E9. The WNS of C1,
 C2 and R18 is the flow's in the router's timer, with hold not measured.
 None of the X, K and D runs nor R18 was committed (run record: clock tree
 recovery and release 1.5).
+
+R20 to M3 are release 1.6, on the RTL with the block format repair. R20
+ran release 1.5's flow, and its tree builder took the way of small leaves.
+X4 built the tree on R20's placement without the data paths and X5 on
+R19's placement rebuilt from commit 329a385, and both stopped after the
+clock tree. R21 keeps the smaller of the two builds and is the release
+layout, signed off within ``make signoff``. E10 is ECO round 1 on R21 with
+the sign-off command's slack at 666.6 ps, B8 the B0 sign-off of E10 and M3
+the B1 database built from E10. R20's WNS is the flow's in the router's
+timer, with hold not measured. Neither R20 nor the X runs was committed
+(run record: block format repair and release 1.6).
