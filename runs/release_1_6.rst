@@ -242,12 +242,21 @@ passed after B8, and B1's layout check and proof after M3. The final
 databases of the clone were the same files as those built beside it in the
 working tree, byte for byte for A0's and B1's DEF.
 
-``--release`` was not run on the layouts of release 1.6.
+``--release`` ran on A0 from the same clone, moved to commit d14ad95,
+which adds the record, in 67 minutes at six jobs. It gave SIGNOFF PASS
+with 29 checks passed, among them the record check with 25 of 25 items
+within 2% of ``runs/signoff.csv``, and its mutant check left the same four
+survivors. B0's and B1's ``--release`` were not run, for want of time for
+two more runs of about an hour.
+
+::
+
+    SIGNOFF PASS bvh_encoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 7. Open items
 =============
 
-- ``--release`` was not run on A0, B0 or B1 of release 1.6.
+- ``--release`` was not run on B0 or B1 of release 1.6. A0 passed it.
 - A0's clock power is 17.04 mW, 0.14 mW over the aim of 16.9 mW that
   release 1.5 set and met with 16.69 mW. The tree is smaller than R19's
   but drives its larger leaves with larger buffers. No further attempt was
